@@ -7,3 +7,6 @@ bht_slice_2_place,e78b877,bht_slice,3_place,-0.1,-0.1,-1.2,,,3150,48.4,"28 entri
 bht_top_2_scan,b2cc164+changes,bht_top,3_place,-67.1,-617.2,12.0,,,8423,84.0,"ideal clocks; scan flops and eight stitched chains of 6779-6780 flops; 46822 cells; worst path ingress slot choice to req_data; area is placed cell area"
 bht_top_3_place,5bf14d3+changes,bht_top,3_place,-35.5,-385.6,12.0,0.097,,8469,84.1,"ideal clocks; scan enable loads off their net for global placement, which converged (was GPL-0999 at 0.202); 47178 cells; worst path u_rsp_egress fill to read_pointer, ingress to req_data -29.8 ps; area is cell area without slices and tap cells"
 bht_slice_3_place,6f93180,bht_slice,3_place,9.3,0.0,0.1,,,,49.0,"28 entries; 22437 cells; 125.55 x 83.70 um sized for 11.2% growth to route; CI clean clone"
+bht_slice_4_cts,dde71b9+changes,bht_slice,5_1_grt,-34.0,-804.6,5.0,0,,4109.4,51.2,"32-entry trial placement; cloned clock gates and a tree on the clock net only; insertion 203.5 ps at SS; stopped at the global-route floor of -30 ps; area is cell area without macros and taps"
+bht_slice_5_route,b2cc164+changes,bht_slice,5_2_eco,-19.7,-80.3,2.6,0,0,3869.8,52.2,"28 entries; extracted; misses are the eight scan_out paths from the lockup latches; ECO reroute broke nets; scan wiring 8.69%; area is cell area without macros and taps"
+bht_slice_6_route,6f93180+changes,bht_slice,6_final,7.1,0.0,1.4,0,0,3886.0,53.1,"extracted; insertion 200.1 ps at SS; 37 clock-gate SE pins over the 0.32 ns slew limit; 16.3 mW, IR drop 0.30%; area is cell area without macros and taps"

@@ -1,10 +1,14 @@
 include = "signoff/bht_slice.limits.toml"
 design = "designs/bht_slice.json"
 
+# The build folder; a trial build elsewhere is named by -D build=...
+[vars]
+build = "build/bht_slice"
+
 [files]
-synth = "build/bht_slice/1_synth.v"
-odb = "build/bht_slice/6_final.odb"
-gds = "build/bht_slice/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 # Each mode file sets the period and the case analysis, ahead of the clock,

@@ -214,7 +214,7 @@ report_clock_skew -hold -corner FF >> $reports/4_cts_clock.txt
 # REPAIR
 # Setup at SS may take SLVT. Hold at FF keeps a margin for the block's
 # flat timing at the top, where its hold read 4 to 6 ps worse.
-repair_design
+repair_design -slew_margin $slew_margin
 set_kit_dont_use 1
 repair_timing -setup -repair_tns 100
 set_kit_dont_use 0

@@ -24,54 +24,53 @@ set ::clock_tree_built 1
 read_constraints [concat $flow_sdc [list $scan_sdc $flow_exceptions]]
 set setup_before [sta::worst_slack -max -corner SS]
 set hold_before [sta::worst_slack -min -corner FF]
-utl::info FLW 501 [format "routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup_before $hold_before]
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+utl::info FLW 501 [format "routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew and %d capacitance violations" \
+    $setup_before $hold_before $slew_before $cap_before]
 
 # REPAIR
-# Only a routed slice that misses timing is touched. The repair works on the
-# extracted parasitics, and only the nets of new, resized or moved cells lose
-# their wires and are routed again.
-if {$setup_before < 0 || $hold_before < 0} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-
+# Only a routed slice that misses timing, slew or capacitance is touched.
+# Extraction read slower than the estimates on the scan enable's long nets to
+# the clock gates, whose slew passed at global route. The repair works on the
+# extracted parasitics and the global route's guides. With only the touched
+# nets' wires destroyed, the router took every net for new, met 357,925
+# markers and left nets broken, so every signal wire goes and the slice is
+# routed again on the new guides.
+if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     remove_fillers
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    global_route
     global_route -start_incremental
+    repair_design
     set_kit_dont_use 1
     repair_timing -setup -repair_tns 100
     set_kit_dont_use 0
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
 
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    utl::info FLW 502 "[dict size $touched] nets to route again"
-    global_route -end_incremental
-
     detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
+    check_macros
+    check_supply $supply_nets 0
+    report_cells $level 5_2_eco
+    save_stage $level 5_2_eco
+    exit
 }
 
-check_macros
-check_supply $supply_nets 0
+# UNTOUCHED
+# Extraction drops the router's patches from the session's database: saved
+# after it, the routed slice kept 304 of its 42,092 patch shapes. A slice
+# that needs no repair goes on as the router wrote it.
 report_cells $level 5_2_eco
-save_stage $level 5_2_eco
+file copy -force [stage_db $level 5_route] [stage_db $level 5_2_eco]

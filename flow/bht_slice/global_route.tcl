@@ -28,7 +28,7 @@ report_worst_slack -min
 # brackets only the legalization, as in the stock flow. Legalizing moves
 # neighbours and reroutes their nets, so setup and hold are repaired once
 # more on the result.
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

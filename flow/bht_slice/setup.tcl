@@ -82,9 +82,14 @@ set clock_gate_cluster_diameter 30
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 
+# REPAIR
 # Hold is repaired at FF with this margin in ps, which covers the 4 to 6 ps
-# by which hold inside a block reads worse in flat timing at the top.
+# by which hold inside a block reads worse in flat timing at the top. On the
+# scan enable's long nets to the clock gates, extraction read slews 24% over
+# the limit that the estimates had met, so slew is repaired to a margin in
+# percent until the slice is extracted.
 set hold_margin 8
+set slew_margin 25
 
 # FILL
 # Each threshold flavour has fill of its own, and a gap takes the flavour of
