@@ -59,12 +59,12 @@ signoff_step() {
 }
 
 # FUNCTION, IN THE BACKGROUND
-# Bench and mutants of both levels run beside the slice flow; each writes its own folder.
+# Bench, coverage and mutants of both levels run beside the slice flow; each writes its own folder.
 start=$SECONDS
-signoff run signoff/bht_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top_function \
+signoff run signoff/bht_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_function \
   >build/ci/top-function.log 2>&1 &
 top_function=$!
-signoff run signoff/bht_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_slice_function \
+signoff run signoff/bht_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_slice_function \
   >build/ci/slice-function.log 2>&1 &
 slice_function=$!
 

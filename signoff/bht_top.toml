@@ -92,5 +92,10 @@ reason = "a lockup latch holds each chain's bit for half a cycle where it leaves
 # build/bht_top/power_sources.toml from the slice's outline; they are copied
 # here whenever the outline changes.
 [power]
-sources.VDD = [["M9", 43.320, 22.940], ["M9", 43.320, 29.940], ["M9", 43.320, 36.940], ["M9", 33.320, 22.940], ["M9", 33.320, 29.940], ["M9", 33.320, 36.940], ["M9", 43.320, 122.940], ["M9", 43.320, 129.940], ["M9", 43.320, 136.940], ["M9", 33.320, 122.940], ["M9", 33.320, 129.940], ["M9", 33.320, 136.940], ["M9", 93.320, 72.940], ["M9", 93.320, 79.940], ["M9", 93.320, 86.940], ["M9", 83.320, 72.940], ["M9", 83.320, 79.940], ["M9", 83.320, 86.940], ["M9", 93.320, 172.940], ["M9", 93.320, 179.940], ["M9", 93.320, 186.940], ["M9", 83.320, 172.940], ["M9", 83.320, 179.940], ["M9", 83.320, 186.940], ["M9", 143.320, 22.940], ["M9", 143.320, 29.940], ["M9", 143.320, 36.940], ["M9", 133.320, 22.940], ["M9", 133.320, 29.940], ["M9", 133.320, 36.940], ["M9", 143.320, 122.940], ["M9", 143.320, 129.940], ["M9", 143.320, 136.940], ["M9", 133.320, 122.940], ["M9", 133.320, 129.940], ["M9", 133.320, 136.940], ["M9", 193.320, 72.940], ["M9", 193.320, 79.940], ["M9", 193.320, 86.940], ["M9", 183.320, 72.940], ["M9", 183.320, 79.940], ["M9", 183.320, 86.940], ["M9", 193.320, 172.940], ["M9", 193.320, 179.940], ["M9", 193.320, 186.940], ["M9", 183.320, 172.940], ["M9", 183.320, 179.940], ["M9", 183.320, 186.940], ["M9", 243.320, 22.940], ["M9", 243.320, 29.940], ["M9", 243.320, 36.940], ["M9", 233.320, 22.940], ["M9", 233.320, 29.940], ["M9", 233.320, 36.940], ["M9", 243.320, 122.940], ["M9", 243.320, 129.940], ["M9", 243.320, 136.940], ["M9", 233.320, 122.940], ["M9", 233.320, 129.940], ["M9", 233.320, 136.940], ["M9", 293.320, 72.940], ["M9", 293.320, 79.940], ["M9", 293.320, 86.940], ["M9", 283.320, 72.940], ["M9", 283.320, 79.940], ["M9", 283.320, 86.940], ["M9", 293.320, 172.940], ["M9", 293.320, 179.940], ["M9", 293.320, 186.940], ["M9", 283.320, 172.940], ["M9", 283.320, 179.940], ["M9", 283.320, 186.940], ["M9", 343.320, 22.940], ["M9", 343.320, 29.940], ["M9", 343.320, 36.940], ["M9", 333.320, 22.940], ["M9", 333.320, 29.940], ["M9", 333.320, 36.940], ["M9", 343.320, 122.940], ["M9", 343.320, 129.940], ["M9", 343.320, 136.940], ["M9", 333.320, 122.940], ["M9", 333.320, 129.940], ["M9", 333.320, 136.940], ["M9", 393.320, 72.940], ["M9", 393.320, 79.940], ["M9", 393.320, 86.940], ["M9", 383.320, 72.940], ["M9", 383.320, 79.940], ["M9", 383.320, 86.940], ["M9", 393.320, 172.940], ["M9", 393.320, 179.940], ["M9", 393.320, 186.940], ["M9", 383.320, 172.940], ["M9", 383.320, 179.940], ["M9", 383.320, 186.940], ["M9", 443.320, 22.940], ["M9", 443.320, 29.940], ["M9", 443.320, 36.940], ["M9", 433.320, 22.940], ["M9", 433.320, 29.940], ["M9", 433.320, 36.940], ["M9", 443.320, 122.940], ["M9", 443.320, 129.940], ["M9", 443.320, 136.940], ["M9", 433.320, 122.940], ["M9", 433.320, 129.940], ["M9", 433.320, 136.940], ["M9", 493.320, 72.940], ["M9", 493.320, 79.940], ["M9", 493.320, 86.940], ["M9", 483.320, 72.940], ["M9", 483.320, 79.940], ["M9", 483.320, 86.940], ["M9", 493.320, 172.940], ["M9", 493.320, 179.940], ["M9", 493.320, 186.940], ["M9", 483.320, 172.940], ["M9", 483.320, 179.940], ["M9", 483.320, 186.940], ["M9", 543.320, 22.940], ["M9", 543.320, 29.940], ["M9", 543.320, 36.940], ["M9", 533.320, 22.940], ["M9", 533.320, 29.940], ["M9", 533.320, 36.940], ["M9", 543.320, 122.940], ["M9", 543.320, 129.940], ["M9", 543.320, 136.940], ["M9", 533.320, 122.940], ["M9", 533.320, 129.940], ["M9", 533.320, 136.940]]
-sources.VSS = [["M9", 38.320, 72.940], ["M9", 38.320, 79.940], ["M9", 38.320, 86.940], ["M9", 28.320, 72.940], ["M9", 28.320, 79.940], ["M9", 28.320, 86.940], ["M9", 38.320, 172.940], ["M9", 38.320, 179.940], ["M9", 38.320, 186.940], ["M9", 28.320, 172.940], ["M9", 28.320, 179.940], ["M9", 28.320, 186.940], ["M9", 88.320, 22.940], ["M9", 88.320, 29.940], ["M9", 88.320, 36.940], ["M9", 78.320, 22.940], ["M9", 78.320, 29.940], ["M9", 78.320, 36.940], ["M9", 88.320, 122.940], ["M9", 88.320, 129.940], ["M9", 88.320, 136.940], ["M9", 78.320, 122.940], ["M9", 78.320, 129.940], ["M9", 78.320, 136.940], ["M9", 138.320, 72.940], ["M9", 138.320, 79.940], ["M9", 138.320, 86.940], ["M9", 128.320, 72.940], ["M9", 128.320, 79.940], ["M9", 128.320, 86.940], ["M9", 138.320, 172.940], ["M9", 138.320, 179.940], ["M9", 138.320, 186.940], ["M9", 128.320, 172.940], ["M9", 128.320, 179.940], ["M9", 128.320, 186.940], ["M9", 188.320, 22.940], ["M9", 188.320, 29.940], ["M9", 188.320, 36.940], ["M9", 178.320, 22.940], ["M9", 178.320, 29.940], ["M9", 178.320, 36.940], ["M9", 188.320, 122.940], ["M9", 188.320, 129.940], ["M9", 188.320, 136.940], ["M9", 178.320, 122.940], ["M9", 178.320, 129.940], ["M9", 178.320, 136.940], ["M9", 238.320, 72.940], ["M9", 238.320, 79.940], ["M9", 238.320, 86.940], ["M9", 228.320, 72.940], ["M9", 228.320, 79.940], ["M9", 228.320, 86.940], ["M9", 238.320, 172.940], ["M9", 238.320, 179.940], ["M9", 238.320, 186.940], ["M9", 228.320, 172.940], ["M9", 228.320, 179.940], ["M9", 228.320, 186.940], ["M9", 288.320, 22.940], ["M9", 288.320, 29.940], ["M9", 288.320, 36.940], ["M9", 278.320, 22.940], ["M9", 278.320, 29.940], ["M9", 278.320, 36.940], ["M9", 288.320, 122.940], ["M9", 288.320, 129.940], ["M9", 288.320, 136.940], ["M9", 278.320, 122.940], ["M9", 278.320, 129.940], ["M9", 278.320, 136.940], ["M9", 338.320, 72.940], ["M9", 338.320, 79.940], ["M9", 338.320, 86.940], ["M9", 328.320, 72.940], ["M9", 328.320, 79.940], ["M9", 328.320, 86.940], ["M9", 338.320, 172.940], ["M9", 338.320, 179.940], ["M9", 338.320, 186.940], ["M9", 328.320, 172.940], ["M9", 328.320, 179.940], ["M9", 328.320, 186.940], ["M9", 388.320, 22.940], ["M9", 388.320, 29.940], ["M9", 388.320, 36.940], ["M9", 378.320, 22.940], ["M9", 378.320, 29.940], ["M9", 378.320, 36.940], ["M9", 388.320, 122.940], ["M9", 388.320, 129.940], ["M9", 388.320, 136.940], ["M9", 378.320, 122.940], ["M9", 378.320, 129.940], ["M9", 378.320, 136.940], ["M9", 438.320, 72.940], ["M9", 438.320, 79.940], ["M9", 438.320, 86.940], ["M9", 428.320, 72.940], ["M9", 428.320, 79.940], ["M9", 428.320, 86.940], ["M9", 438.320, 172.940], ["M9", 438.320, 179.940], ["M9", 438.320, 186.940], ["M9", 428.320, 172.940], ["M9", 428.320, 179.940], ["M9", 428.320, 186.940], ["M9", 488.320, 22.940], ["M9", 488.320, 29.940], ["M9", 488.320, 36.940], ["M9", 478.320, 22.940], ["M9", 478.320, 29.940], ["M9", 478.320, 36.940], ["M9", 488.320, 122.940], ["M9", 488.320, 129.940], ["M9", 488.320, 136.940], ["M9", 478.320, 122.940], ["M9", 478.320, 129.940], ["M9", 478.320, 136.940], ["M9", 538.320, 72.940], ["M9", 538.320, 79.940], ["M9", 538.320, 86.940], ["M9", 528.320, 72.940], ["M9", 528.320, 79.940], ["M9", 528.320, 86.940], ["M9", 538.320, 172.940], ["M9", 538.320, 179.940], ["M9", 538.320, 186.940], ["M9", 528.320, 172.940], ["M9", 528.320, 179.940], ["M9", 528.320, 186.940]]
+sources.VDD = [["M9", 33.600, 19.700], ["M9", 33.600, 26.700], ["M9", 33.600, 33.700], ["M9", 23.600, 19.700], ["M9", 23.600, 26.700], ["M9", 23.600, 33.700], ["M9", 33.600, 119.700], ["M9", 33.600, 126.700], ["M9", 33.600, 133.700], ["M9", 23.600, 119.700], ["M9", 23.600, 126.700], ["M9", 23.600, 133.700], ["M9", 83.600, 69.700], ["M9", 83.600, 76.700], ["M9", 83.600, 83.700], ["M9", 73.600, 69.700], ["M9", 73.600, 76.700], ["M9", 73.600, 83.700], ["M9", 83.600, 169.700], ["M9", 83.600, 176.700], ["M9", 83.600, 183.700], ["M9", 73.600, 169.700], ["M9", 73.600, 176.700], ["M9", 73.600, 183.700], ["M9", 133.600, 19.700], ["M9", 133.600, 26.700], ["M9", 133.600, 33.700], ["M9", 123.600, 19.700], ["M9", 123.600, 26.700], ["M9", 123.600, 33.700], ["M9", 133.600, 119.700], ["M9", 133.600, 126.700], ["M9", 133.600, 133.700], ["M9", 123.600, 119.700], ["M9", 123.600, 126.700], ["M9", 123.600, 133.700], ["M9", 183.600, 69.700], ["M9", 183.600, 76.700], ["M9", 183.600, 83.700], ["M9", 173.600, 69.700], ["M9", 173.600, 76.700], ["M9", 173.600, 83.700], ["M9", 183.600, 169.700], ["M9", 183.600, 176.700], ["M9", 183.600, 183.700], ["M9", 173.600, 169.700], ["M9", 173.600, 176.700], ["M9", 173.600, 183.700], ["M9", 233.600, 19.700], ["M9", 233.600, 26.700], ["M9", 233.600, 33.700], ["M9", 223.600, 19.700], ["M9", 223.600, 26.700], ["M9", 223.600, 33.700], ["M9", 233.600, 119.700], ["M9", 233.600, 126.700], ["M9", 233.600, 133.700], ["M9", 223.600, 119.700], ["M9", 223.600, 126.700], ["M9", 223.600, 133.700], ["M9", 283.600, 69.700], ["M9", 283.600, 76.700], ["M9", 283.600, 83.700], ["M9", 273.600, 69.700], ["M9", 273.600, 76.700], ["M9", 273.600, 83.700], ["M9", 283.600, 169.700], ["M9", 283.600, 176.700], ["M9", 283.600, 183.700], ["M9", 273.600, 169.700], ["M9", 273.600, 176.700], ["M9", 273.600, 183.700], ["M9", 333.600, 19.700], ["M9", 333.600, 26.700], ["M9", 333.600, 33.700], ["M9", 323.600, 19.700], ["M9", 323.600, 26.700], ["M9", 323.600, 33.700], ["M9", 333.600, 119.700], ["M9", 333.600, 126.700], ["M9", 333.600, 133.700], ["M9", 323.600, 119.700], ["M9", 323.600, 126.700], ["M9", 323.600, 133.700], ["M9", 383.600, 69.700], ["M9", 383.600, 76.700], ["M9", 383.600, 83.700], ["M9", 373.600, 69.700], ["M9", 373.600, 76.700], ["M9", 373.600, 83.700], ["M9", 383.600, 169.700], ["M9", 383.600, 176.700], ["M9", 383.600, 183.700], ["M9", 373.600, 169.700], ["M9", 373.600, 176.700], ["M9", 373.600, 183.700], ["M9", 433.600, 19.700], ["M9", 433.600, 26.700], ["M9", 433.600, 33.700], ["M9", 423.600, 19.700], ["M9", 423.600, 26.700], ["M9", 423.600, 33.700], ["M9", 433.600, 119.700], ["M9", 433.600, 126.700], ["M9", 433.600, 133.700], ["M9", 423.600, 119.700], ["M9", 423.600, 126.700], ["M9", 423.600, 133.700], ["M9", 483.600, 69.700], ["M9", 483.600, 76.700], ["M9", 483.600, 83.700], ["M9", 473.600, 69.700], ["M9", 473.600, 76.700], ["M9", 473.600, 83.700], ["M9", 483.600, 169.700], ["M9", 483.600, 176.700], ["M9", 483.600, 183.700], ["M9", 473.600, 169.700], ["M9", 473.600, 176.700], ["M9", 473.600, 183.700], ["M9", 533.600, 19.700], ["M9", 533.600, 26.700], ["M9", 533.600, 33.700], ["M9", 523.600, 19.700], ["M9", 523.600, 26.700], ["M9", 523.600, 33.700], ["M9", 533.600, 119.700], ["M9", 533.600, 126.700], ["M9", 533.600, 133.700], ["M9", 523.600, 119.700], ["M9", 523.600, 126.700], ["M9", 523.600, 133.700]]
+sources.VSS = [["M9", 28.600, 69.700], ["M9", 28.600, 76.700], ["M9", 28.600, 83.700], ["M9", 18.600, 69.700], ["M9", 18.600, 76.700], ["M9", 18.600, 83.700], ["M9", 28.600, 169.700], ["M9", 28.600, 176.700], ["M9", 28.600, 183.700], ["M9", 18.600, 169.700], ["M9", 18.600, 176.700], ["M9", 18.600, 183.700], ["M9", 78.600, 19.700], ["M9", 78.600, 26.700], ["M9", 78.600, 33.700], ["M9", 68.600, 19.700], ["M9", 68.600, 26.700], ["M9", 68.600, 33.700], ["M9", 78.600, 119.700], ["M9", 78.600, 126.700], ["M9", 78.600, 133.700], ["M9", 68.600, 119.700], ["M9", 68.600, 126.700], ["M9", 68.600, 133.700], ["M9", 128.600, 69.700], ["M9", 128.600, 76.700], ["M9", 128.600, 83.700], ["M9", 118.600, 69.700], ["M9", 118.600, 76.700], ["M9", 118.600, 83.700], ["M9", 128.600, 169.700], ["M9", 128.600, 176.700], ["M9", 128.600, 183.700], ["M9", 118.600, 169.700], ["M9", 118.600, 176.700], ["M9", 118.600, 183.700], ["M9", 178.600, 19.700], ["M9", 178.600, 26.700], ["M9", 178.600, 33.700], ["M9", 168.600, 19.700], ["M9", 168.600, 26.700], ["M9", 168.600, 33.700], ["M9", 178.600, 119.700], ["M9", 178.600, 126.700], ["M9", 178.600, 133.700], ["M9", 168.600, 119.700], ["M9", 168.600, 126.700], ["M9", 168.600, 133.700], ["M9", 228.600, 69.700], ["M9", 228.600, 76.700], ["M9", 228.600, 83.700], ["M9", 218.600, 69.700], ["M9", 218.600, 76.700], ["M9", 218.600, 83.700], ["M9", 228.600, 169.700], ["M9", 228.600, 176.700], ["M9", 228.600, 183.700], ["M9", 218.600, 169.700], ["M9", 218.600, 176.700], ["M9", 218.600, 183.700], ["M9", 278.600, 19.700], ["M9", 278.600, 26.700], ["M9", 278.600, 33.700], ["M9", 268.600, 19.700], ["M9", 268.600, 26.700], ["M9", 268.600, 33.700], ["M9", 278.600, 119.700], ["M9", 278.600, 126.700], ["M9", 278.600, 133.700], ["M9", 268.600, 119.700], ["M9", 268.600, 126.700], ["M9", 268.600, 133.700], ["M9", 328.600, 69.700], ["M9", 328.600, 76.700], ["M9", 328.600, 83.700], ["M9", 318.600, 69.700], ["M9", 318.600, 76.700], ["M9", 318.600, 83.700], ["M9", 328.600, 169.700], ["M9", 328.600, 176.700], ["M9", 328.600, 183.700], ["M9", 318.600, 169.700], ["M9", 318.600, 176.700], ["M9", 318.600, 183.700], ["M9", 378.600, 19.700], ["M9", 378.600, 26.700], ["M9", 378.600, 33.700], ["M9", 368.600, 19.700], ["M9", 368.600, 26.700], ["M9", 368.600, 33.700], ["M9", 378.600, 119.700], ["M9", 378.600, 126.700], ["M9", 378.600, 133.700], ["M9", 368.600, 119.700], ["M9", 368.600, 126.700], ["M9", 368.600, 133.700], ["M9", 428.600, 69.700], ["M9", 428.600, 76.700], ["M9", 428.600, 83.700], ["M9", 418.600, 69.700], ["M9", 418.600, 76.700], ["M9", 418.600, 83.700], ["M9", 428.600, 169.700], ["M9", 428.600, 176.700], ["M9", 428.600, 183.700], ["M9", 418.600, 169.700], ["M9", 418.600, 176.700], ["M9", 418.600, 183.700], ["M9", 478.600, 19.700], ["M9", 478.600, 26.700], ["M9", 478.600, 33.700], ["M9", 468.600, 19.700], ["M9", 468.600, 26.700], ["M9", 468.600, 33.700], ["M9", 478.600, 119.700], ["M9", 478.600, 126.700], ["M9", 478.600, 133.700], ["M9", 468.600, 119.700], ["M9", 468.600, 126.700], ["M9", 468.600, 133.700], ["M9", 528.600, 69.700], ["M9", 528.600, 76.700], ["M9", 528.600, 83.700], ["M9", 518.600, 69.700], ["M9", 518.600, 76.700], ["M9", 518.600, 83.700], ["M9", 528.600, 169.700], ["M9", 528.600, 176.700], ["M9", 528.600, 183.700], ["M9", 518.600, 169.700], ["M9", 518.600, 176.700], ["M9", 518.600, 183.700]]
+
+[[coverage.exclude]]
+module = "bht_mbist"
+text = ["default: begin"]
+reason = "the state register is reset to STOPPED and loaded only with its five named codes, and scan is stitched after synthesis, so no input of the RTL gives it codes 5 to 7"

@@ -73,4 +73,45 @@ module bht_jtag_driver (
     step(1'b0);
   endtask
 
+  // SCANS THROUGH PAUSE
+  // The scan rests in Pause after its first pause_after bits. With pause_after 0 it leaves
+  // Capture straight for Exit1, and with length equal to pause_after it goes from Exit2 to
+  // Update without shifting again.
+  task automatic shift_with_pause(input logic [63:0] data, input int length, input int pause_after,
+                                  output logic [63:0] captured);
+    captured = '0;
+    step(pause_after == 0);
+    for (int i = 0; i < pause_after; i++) begin
+      clock(i == pause_after - 1, data[i], captured[i]);
+    end
+    step(1'b0);
+    step(1'b0);
+    step(1'b1);
+    if (length > pause_after) begin
+      step(1'b0);
+      for (int i = pause_after; i < length; i++) begin
+        clock(i == length - 1, data[i], captured[i]);
+      end
+    end
+    step(1'b1);
+    step(1'b0);
+  endtask
+
+  task automatic shift_ir_paused(input logic [3:0] instruction, input int length, input int pause_after,
+                                 output logic [3:0] captured);
+    logic [63:0] bits;
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+    shift_with_pause(64'(instruction), length, pause_after, bits);
+    captured = bits[3:0];
+  endtask
+
+  task automatic shift_dr_paused(input logic [63:0] data, input int length, input int pause_after,
+                                 output logic [63:0] captured);
+    step(1'b1);
+    step(1'b0);
+    shift_with_pause(data, length, pause_after, captured);
+  endtask
+
 endmodule

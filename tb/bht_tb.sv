@@ -83,9 +83,9 @@ module bht_tb;
   logic jtag_tdo;
   logic jtag_trst_n;
 
-  // Scan and test mode stay off in this functional bench, so paths used only in test
-  // mode, such as the SRAM read-data hold that follows the write data there, are not
-  // exercised here.
+  // Scan stays off. Test mode is raised only around one core reset of an idle cluster in
+  // the resets run, so the SRAM read-data hold that follows the write data in test mode
+  // is not exercised here.
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
   logic scan_en = 1'b0;
@@ -209,6 +209,7 @@ module bht_tb;
   longint core_rise = -1;
   longint axi_fall = 0;
   longint axi_rise = -1;
+  int reset_release_cycles = 3;                  // rst_n pin rise to the end of the core reset
   bit axi_reset_seen = 1'b0;
   longint unsigned random_state = 64'h2545F4914F6CDD1D;
 
@@ -245,6 +246,7 @@ module bht_tb;
   bht_pending_dealloc held_deallocs[$];
   bht_pending_dealloc dealloc_queue[2][$];
   bit dealloc_in_reset = 1'b0;                   // one bad-parity deallocation while rst_n is low
+  int flood_cycles = 0;                          // bad-parity deallocations on both ports
 
   // statistics over a window
   longint window_start = -1;
@@ -450,7 +452,7 @@ module bht_tb;
         credits_returned[p]++;
         if (first_credit_cycle[p] < 0) begin
           first_credit_cycle[p] = cycle;
-          if (cycle < core_rise + 18 || cycle > core_rise + 21) begin
+          if (cycle < core_rise + 15 + reset_release_cycles || cycle > core_rise + 18 + reset_release_cycles) begin
             fail($sformatf("first credit on mesh_req%0d_credit %0d cycles after rst_n rose (16 after the reset ends)",
                            p, cycle - core_rise));
           end
@@ -530,6 +532,7 @@ module bht_tb;
     bht_request request;
     bit resend;
     int chosen;
+    logic [DEALLOC_BITS-1:0] flood_data;
 
     for (int p = 0; p < 2; p++) begin
       // mesh request
@@ -599,6 +602,11 @@ module bht_tb;
         dealloc_data[p] <= dealloc_queue[p][chosen].data;
         if (monitoring) model.deallocation(dealloc_queue[p][chosen].data, cycle);
         dealloc_queue[p].delete(chosen);
+      end else if (rst_n && flood_cycles > 0) begin
+        flood_data = make_deallocation(12'(random64()), 3'(random64()), 1'b1);
+        dealloc_valid[p] <= 1'b1;
+        dealloc_data[p] <= flood_data;
+        if (monitoring) model.deallocation(flood_data, cycle);
       end else if (!rst_n && dealloc_in_reset && p == 0 && cycle >= core_fall + 5) begin
         dealloc_valid[p] <= 1'b1;
         dealloc_data[p] <= make_deallocation(12'd1, 3'd0, 1'b1);
@@ -608,6 +616,7 @@ module bht_tb;
         dealloc_data[p] <= '0;
       end
     end
+    if (flood_cycles > 0) flood_cycles--;
   endtask
 
   // NEIGHBOURS AND RESETS
@@ -1174,6 +1183,20 @@ module bht_tb;
     tap_data(64'd0, 32, captured);
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after jtag_trst_n reads %h", captured[31:0]));
     if (total_accepts() - accepts_before < 20) fail("traffic did not go on through jtag_trst_n");
+
+    // rst_n in test mode acts without the synchronizer. The cluster is idle first because
+    // test mode also bypasses the SRAM read data.
+    stop_traffic();
+    wait_idle(3000);
+    test_mode = 1'b1;
+    reset_release_cycles = 0;
+    core_reset(10);
+    while (credits_held[0] < MESH_BUFFER_SLOTS || credits_held[1] < MESH_BUFFER_SLOTS) @(posedge clk);
+    test_mode = 1'b0;
+    reset_release_cycles = 3;
+    traffic_mode[0] = TRAFFIC_SPREAD;
+    traffic_mode[1] = TRAFFIC_SPREAD;
+    wait_cycles(200);
     finish_test();
   endtask
 
@@ -1232,10 +1255,13 @@ module bht_tb;
     logic [31:0] data;
     logic [11:0] read_only[10];
     logic [11:0] unmapped[7];
-    watchdog_cycles = 12000;
+    logic [11:0] misaligned[6];
+    watchdog_cycles = 48000;
     read_only = '{REG_ID, REG_STATUS, REG_REJECT_COUNT, REG_DEALLOC_ERROR_COUNT, REG_PARITY_ERROR_COUNT, REG_BIST_FAIL,
                   REG_ACCEPT_COUNT, REG_ACCEPT_COUNT + 12'h1C, REG_RETRY_COUNT, REG_RETRY_COUNT + 12'h1C};
     unmapped = '{12'h024, 12'h028, 12'h03C, 12'h080, 12'h0FC, 12'h400, 12'hFFC};
+    misaligned = '{REG_ID + 12'h1, REG_CTRL + 12'h2, REG_CLEAR + 12'h3, REG_SCRATCH + 12'h1,
+                   REG_ACCEPT_COUNT + 12'h2, REG_RETRY_COUNT + 12'h1F};
     start_cluster();
 
     // reset values
@@ -1255,6 +1281,18 @@ module bht_tb;
       if (data !== 32'd0) fail($sformatf("unmapped address %h reads %h", unmapped[k], data));
       write_register(unmapped[k], 32'hFFFFFFFF, 4'hF, 2'd2);
     end
+    read_register(REG_CLEAR, data, 2'd0);
+    if (data !== 32'd0) fail($sformatf("CLEAR reads %h", data));
+
+    // an address with its low two bits set is not in the map
+    foreach (misaligned[k]) begin
+      read_register(misaligned[k], data, 2'd2);
+      if (data !== 32'd0) fail($sformatf("misaligned address %h reads %h", misaligned[k], data));
+    end
+    write_register(REG_CTRL + 12'h1, 32'h1F1F1F1F, 4'hF, 2'd2);
+    write_register(REG_SCRATCH + 12'h2, 32'hFFFFFFFF, 4'hF, 2'd2);
+    expect_register(REG_CTRL, 32'h8, 32'h1F, "CTRL after a misaligned write");
+    expect_register(REG_SCRATCH, 32'd0, '1, "SCRATCH after a misaligned write");
 
     // byte strobes
     write_register(REG_CTRL, 32'h1F, 4'hF, 2'd0);
@@ -1280,8 +1318,10 @@ module bht_tb;
     wait_idle(3000);
     check_counters();
 
-    // CLEAR takes effect only with byte 0 and bit 0 set
+    // CLEAR takes effect only with byte 0 and bit 0 set, at its own address
     write_register(REG_CLEAR, 32'h1, 4'hE, 2'd0);
+    check_counters();
+    write_register(REG_CLEAR + 12'h1, 32'h1, 4'hF, 2'd2);
     check_counters();
     write_register(REG_CLEAR, 32'h0, 4'hF, 2'd0);
     check_counters();
@@ -1290,6 +1330,16 @@ module bht_tb;
     check_counters();
     paced_events(3);
     wait_idle(3000);
+    check_counters();
+
+    // DEALLOC_ERROR_COUNT saturates under two bad-parity deallocations a cycle
+    flood_cycles = 33000;
+    while (flood_cycles > 0) @(posedge clk);
+    wait_cycles(8);
+    if (model.dealloc_errors <= 65535) fail($sformatf("only %0d deallocations were dropped", model.dealloc_errors));
+    check_counters();
+    write_register(REG_CLEAR, 32'h1, 4'h1, 2'd0);
+    model.clear_counters();
     check_counters();
     finish_test();
   endtask
@@ -1315,6 +1365,7 @@ module bht_tb;
 
   task automatic test_jtag();
     logic [63:0] captured;
+    logic [3:0] ir_captured;
     logic [63:0] pattern;
     logic [31:0] fails;
     logic running;
@@ -1355,6 +1406,16 @@ module bht_tb;
     tap_data(64'd0, 32, captured);
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads %h", captured[31:0]));
 
+    // scans that rest in Pause-IR and Pause-DR, and scans that pass Capture without a shift
+    jtag.shift_ir_paused(4'h0, 0, 0, ir_captured);
+    jtag.shift_ir_paused(IR_IDCODE, 4, 2, ir_captured);
+    if (ir_captured[1:0] !== 2'b01) fail($sformatf("Capture-IR loaded %b before a pause", ir_captured));
+    jtag.shift_dr_paused(64'd0, 32, 13, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read with a pause after 13 bits reads %h", captured[31:0]));
+    jtag.shift_dr_paused(64'd0, 0, 0, captured);
+    jtag.shift_dr_paused(64'd0, 32, 32, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read with a pause after its last bit reads %h", captured[31:0]));
+
     // BIST through the TAP, with jtag_trst_n and axi_rst_n during the run
     tap_instruction(IR_BIST_CTRL);
     tap_data(64'd1, 1, captured);
@@ -1372,6 +1433,12 @@ module bht_tb;
     bist_status(running, done, fails);
     if (!done || running) fail("BIST_STATUS done did not stay set");
     $display("FIGURE bist_cycles %0d", cycle - started);
+
+    // BIST_CTRL updated with the value it captured keeps run at 0, so no run starts
+    tap_instruction(IR_BIST_CTRL);
+    jtag.shift_dr_paused(64'd0, 0, 0, captured);
+    wait_cycles(20);
+    expect_register(REG_STATUS, 32'h200, 32'h700, "STATUS after BIST_CTRL was updated without a shift");
     finish_test();
   endtask
 
@@ -1665,6 +1732,39 @@ module bht_tb;
     if (request.last_cause != 0) fail($sformatf("a resend without a grant got %s, expected accept/new", cause_name(request.last_cause)));
   endtask
 
+  // A resend rejected for its parity is sent again under the grant that it still holds
+  task automatic resend_with_bad_parity();
+    bht_request holder;
+    bht_request waiter;
+    bht_pending_send pending;
+    logic [ADDR_BITS-1:0] line;
+    line = fresh_line(0, -1);
+    hold_line[line] = 1'b1;
+    holder = make_request_of(0, line, 0);
+    send_request(holder, cycle);
+    wait_accepted(holder);
+    waiter = make_request_of(1, line, 3);
+    send_request(waiter, cycle);
+    wait_answered(waiter);
+    waiter.bad_parity = 1'b1;
+    hold_line.delete(line);
+    release_held(0, line);
+    wait_accepted(waiter);
+    if (!waiter.rejected || waiter.last_cause != 7) begin
+      fail($sformatf("a granted resend with bad parity got %s, expected reject/parity", cause_name(waiter.last_cause)));
+    end
+    waiter.bad_parity = 1'b0;
+    waiter.rejected = 1'b0;
+    pending = new();
+    pending.request = waiter;
+    pending.ready_cycle = cycle + 1;
+    resend_queue[waiter.port].push_back(pending);
+    wait_accepted(waiter);
+    if (waiter.last_cause != 1) begin
+      fail($sformatf("a resend sent again after a parity reject got %s, expected accept/resend", cause_name(waiter.last_cause)));
+    end
+  endtask
+
   // H8 and H9
   task automatic dealloc_errors();
     bht_request request;
@@ -1747,6 +1847,17 @@ module bht_tb;
     end
   endtask
 
+  // H8 on both ports at once: two ignored deallocations of one slice in each of seven cycles
+  task automatic dealloc_error_burst();
+    wait_idle(2000);
+    for (int k = 0; k < 7; k++) begin
+      push_dealloc(0, make_deallocation(12'(k), 3'd1, 1'b0), cycle + 2 + k);
+      push_dealloc(1, make_deallocation(12'(k + 8), 3'd1, 1'b0), cycle + 2 + k);
+    end
+    wait_cycles(30);
+    expect_register(REG_DEALLOC_ERROR_COUNT, saturated(model.dealloc_errors), '1, "DEALLOC_ERROR_COUNT after a burst of ignored deallocations");
+  endtask
+
   task automatic test_hazards();
     watchdog_cycles = 14000;
     start_cluster();
@@ -1757,8 +1868,10 @@ module bht_tb;
     sweep_dealloc_against_request();
     same_line_both_ports();
     resend_without_grant();
+    resend_with_bad_parity();
     dealloc_order_sweep();
     dealloc_errors();
+    dealloc_error_burst();
     finish_test();
   endtask
 
