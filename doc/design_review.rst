@@ -251,3 +251,13 @@ simulation and the whole sign-off runs have not run yet.
      - Corrected in the specification and the plan.
      - none needed
      - closed
+   * - E1
+     - Bench writing. Two ignored deallocations in one cycle give the slice two
+       ``sts_dealloc_error`` events, but its pending count holds at most 7, so from the
+       eighth cycle in a row of double errors one event a cycle is lost and
+       ``DEALLOC_ERROR_COUNT`` counts low. Found by reading the RTL; not simulated.
+     - minor
+     - The specification does not state the limit. Stating it, or widening the count,
+       is left for the next RTL change.
+     - hazards run (seven cycles of double errors, counted exactly)
+     - open, the eighth cycle is not tested and the limit is not specified

@@ -178,16 +178,27 @@ foreach pin $sram_clock_pins {
 # LOCKUP LATCHES
 # A chain's lockup latch opens on the falling edge and drives scan_out, whose
 # budget leaves it about 75 ps of the functional cycle at SS. On its last
-# flop's leaf net it opened too late for that, so it moves up one level of
-# the tree. Clocked earlier than the flop, it still closes before the flop's
-# next bit arrives.
+# flop's leaf net it opened too late for that. Hung one level up, beside the
+# leaf buffers of that net, two latches read 60.8 ps of clock slew at TT
+# against sign-off's 60 at the end of a 19 um branch. Each latch therefore
+# gets a buffer of its own, fed two levels above the leaves, which clocks it
+# about 20 ps earlier than that net did. Clocked earlier than the flop, it
+# still closes before the flop's next bit arrives.
+set buffer_master [[ord::get_db] findMaster $lockup_clock_buffer]
 foreach inst [$block getInsts] {
-    if {[string match scan_lockup_* [$inst getName]]} {
-        set pin [$inst findITerm CLK]
-        set feed [leaf_feed $leaves $pin]
-        $pin disconnect
-        $pin connect $feed
-    }
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    set feed [[[clock_driver [leaf_feed $leaves $pin]] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master [$inst getName]_clock_buffer]
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block [$inst getName]_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 303 "[$inst getName] clocked by [$buffer getName] from [$feed getName]"
 }
 detailed_placement
 global_connect

@@ -71,6 +71,8 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
 # UNTOUCHED
 # Extraction drops the router's patches from the session's database: saved
 # after it, the routed slice kept 304 of its 42,092 patch shapes. A slice
-# that needs no repair goes on as the router wrote it.
+# that needs no repair goes on as the router wrote it. The copy keeps the
+# routed database's date, so it is dated now for make.
 report_cells $level 5_2_eco
 file copy -force [stage_db $level 5_route] [stage_db $level 5_2_eco]
+file mtime [stage_db $level 5_2_eco] [clock seconds]

@@ -81,6 +81,7 @@ set clock_gate_cluster_size 12
 set clock_gate_cluster_diameter 30
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12_ASAP7_75t_L
+set lockup_clock_buffer BUFx8_ASAP7_75t_L
 
 # REPAIR
 # Hold is repaired at FF with this margin in ps, which covers the 4 to 6 ps
