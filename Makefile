@@ -214,6 +214,8 @@ slice-signoff: slice-final slice-views
 	signoff run signoff/bht_slice.toml -j 8
 
 -include flow/bht_top/bht_top.mk
+-include flow/signoff.mk
+-include flow/sim.mk
 
 # SLICE VIEWS
 # The top's abstract rule writes the LEF, with the M6 supply pins, from the

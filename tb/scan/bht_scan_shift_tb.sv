@@ -13,7 +13,8 @@ module bht_scan_shift_tb;
   wire  [CHAINS-1:0] scan_out;                // a net, so that two drivers resolve to X
 
   // LEVEL names the level's module. Its functional inputs are left open, so
-  // that any dependence of the shift path on them shows as X.
+  // that in Icarus any dependence of the shift path on them shows as X.
+  // In Verilator they hold random values instead.
   `LEVEL dut (
     .clk       (clk),
     .scan_in   (scan_in),
