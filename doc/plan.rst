@@ -849,11 +849,20 @@ utilization, channels, keep-outs, pin sides, macro          floorplan check, in 
 orientation, chains, routing layers (Floorplan)             sign-off on both final databases
 =========================================================== ====================================================
 
-CI runs on every landing: sign-off's lock, design and bench checks (with mutants from the
-first landing whose bench passes, and coverage from RTL freeze), the slice's flow through
-global placement, ``signoff run --early`` on each level, and the floorplan check.
+CI runs on every landing: sign-off's lock, design, bench, mutant and coverage checks at
+both levels, the slice's flow through global placement, ``signoff run --early`` on each
+level, and the floorplan check.
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs sign-off and
 these scripts.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit ``08182fa``, which every later build has used.
+The freeze was declared at commit ``794b282``, where coverage joined CI (99.3% of lines
+and 98.9% of branches at ``bht_top``, 97.9% and 96.5% at ``bht_slice``). From then on an
+RTL change needs a reason from a report, a review row or a failing test, named in its
+commit message. The open review rows C1, C3 and E1 are such reasons.
 
 Estimates until measured
 ------------------------

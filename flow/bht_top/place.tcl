@@ -220,8 +220,46 @@ add_region memory_north [list $response_reach $north_low $east_low $die_height] 
 add_region memory_south [list $response_reach 0 $east_low $south_high] $south_chain
 add_region deallocation [list $east_low 0 $die_width $die_height] [registers_named {u_dealloc_ingress.* dealloc_*}]
 
-# The ingress and the response egress are larger than their channel sections,
-# so they place freely from their pins at the west edge and their loads.
+# Each row's response and grant lanes end in the response egress at the west
+# end of that row's edge channel, and its pointers, credits and port registers
+# sit beside it in the west channel. Left free, the lane buffers followed
+# their slices east along the spine and stretched the egress's round-robin
+# choice over 2 mm of wire (-454 ps at placement). Port 0 leaves north of the
+# spine and port 1 south of it. Pointer bit b belongs to lane b / 3, and
+# lanes 8 to 15 are the grants of slices 0 to 7. A fence box must stay clear
+# of the slices, since the placer spreads a fence's cells over the macros in
+# its box and legalization then can't reach a row for them (DPL-0036).
+set response_lanes {north {} south {}}
+set response_ports {north {} south {}}
+for {set slice 0} {$slice < 8} {incr slice} {
+    set row [expr {$slice % 2 ? "south" : "north"}]
+    dict lappend response_lanes $row [format {u_rsp_egress.g_lane\\\[%d\\\].*} $slice]
+    set patterns [list [format {rsp_credit\\\[%d\\\]*} $slice] [format {gnt_credit\\\[%d\\\]*} $slice]]
+    foreach lane [list $slice [expr {$slice + 8}]] {
+        for {set bit [expr {3 * $lane}]} {$bit < 3 * $lane + 3} {incr bit} {
+            foreach pointer {fill read_pointer write_pointer} {
+                lappend patterns [format {u_rsp_egress.%s\\\[%d\\\]_reg} $pointer $bit]
+            }
+        }
+    }
+    dict lappend response_ports $row {*}$patterns
+}
+dict lappend response_ports north {mesh_rsp0_*} {u_rsp_egress.credit_count\\\[[0-4]\\\]_reg} \
+    {u_rsp_egress.credit_in\\\[0\\\]_reg}
+dict lappend response_ports south {mesh_rsp1_*} {u_rsp_egress.credit_count\\\[[5-9]\\\]_reg} \
+    {u_rsp_egress.credit_in\\\[1\\\]_reg}
+
+add_region response_north_lanes [list $west_high $north_low $response_reach $die_height] \
+    [registers_named [dict get $response_lanes north]]
+add_region response_south_lanes [list $west_high 0 $response_reach $south_high] \
+    [registers_named [dict get $response_lanes south]]
+add_region response_north_ports [list 0 $spine_high $west_high $die_height] \
+    [registers_named [dict get $response_ports north]]
+add_region response_south_ports [list 0 0 $west_high $spine_low] \
+    [registers_named [dict get $response_ports south]]
+
+# The ingress is larger than its stretch of the spine, so it places freely
+# from its pins at the west edge and its loads.
 utl::info FLW 403 "[llength [free_registers]] registers outside the fences"
 
 source flow/bht_top/clock_trunk.tcl
@@ -269,7 +307,9 @@ source flow/bht_top/scan.tcl
 # repair_design rebuilds the Steiner tree of a net at every step, and on the
 # scan enable's 13,000 loads that ran for over ten minutes without a result.
 # The loads are split here by placement into groups with a buffer each,
-# level by level, so that repair starts from nets of at most 32 loads.
+# level by level, so that repair starts from nets of at most 32 loads. A
+# buffer and its net get different names, since Verilog gives instances and
+# nets one name space.
 proc build_fanout_tree {net cell limit} {
     global dbu
     set block [ord::get_db_block]
@@ -296,7 +336,7 @@ proc build_fanout_tree {net cell limit} {
                 set name [$net getName]_tree_${level}_$count
                 incr count
                 set buffer [odb::dbInst_create $block $master $name]
-                set branch [odb::dbNet_create $block $name]
+                set branch [odb::dbNet_create $block ${name}_net]
                 set sum_x 0
                 set sum_y 0
                 foreach entry $group {
@@ -342,6 +382,15 @@ foreach region [$block getRegions] {
 }
 detailed_placement
 optimize_mirroring
+
+# Legalization moved cells by 2.2 um on average, about 120 mm in all, and took
+# the ingress's slot choice from -19.8 ps to -84.0 ps, so setup is repaired
+# once more on the legal placement.
+estimate_parasitics -placement
+set_kit_dont_use 1
+repair_timing -setup -repair_tns 100
+set_kit_dont_use 0
+detailed_placement
 check_placement -verbose
 global_connect
 
