@@ -76,6 +76,9 @@ What failed or went unchecked
 - Global placement diverged near its end and went back to an earlier iteration
   (``[WARNING GPL-0999] Revert to iter: 293 overflow: 0.244``), which is why legalization
   moved cells so far. The cause is not known.
-- Capture mode has one unconstrained endpoint, ``u_column_0.slice_rst_n_reg/D``, whose
-  only input in test mode is the ``rst_n`` pin.
+- In capture mode the flow's report counts one unconstrained endpoint,
+  ``u_column_0.slice_rst_n_reg/D``, whose only input in test mode is the ``rst_n`` pin.
+  Its path is bounded by the reset's ``set_max_delay`` (8,861 ps of slack), and an early
+  sign-off run on this database passed constrained (40 of 40), exceptions and sdc, noting
+  ``timed by set_max_delay alone, with no port budget: axi_rst_n, rst_n``.
 - The IR estimate exceeds 2.0% at the default activity of the top's cells.
