@@ -12,3 +12,4 @@ bht_slice_5_route,b2cc164+changes,bht_slice,5_2_eco,-19.7,-80.3,2.6,0,0,3869.8,5
 bht_slice_6_route,6f93180+changes,bht_slice,6_final,7.1,0.0,1.4,0,0,3886.0,53.1,"extracted; insertion 200.1 ps at SS; 37 clock-gate SE pins over the 0.32 ns slew limit; 16.3 mW, IR drop 0.30%; area is cell area without macros and taps"
 bht_slice_7_signoff,a992b72,bht_slice,6_final,9.2,0.0,2.7,0,0,3890.3,53.1,"whole sign-off run: FAIL on clocks (60.8 ps clock slew at TT on two lockup latches) and record; 26 checks passed; scan wiring 10.15%; 16.26 mW"
 bht_top_4_place,64255dc+changes,bht_top,3_place,-6.3,-25.0,12.6,,,,84.0,"first on the routed 28-entry slice's views; response egress fenced at the west ends of the edge channels; setup repaired again after legalization; 47674 cells; was -454.5 ps without the fences"
+bht_slice_8_signoff,64255dc,bht_slice,6_final,10.6,0.0,4.1,0,0,3885.4,53.1,"SIGNOFF PASS, 27 checks; lockup latches clocked by own BUFx8; worst clock slew 57.96 ps at TT; 16.28 mW; IR 0.30%; scan wiring 10.17% (own check, fails)"
