@@ -14,14 +14,21 @@ an IEEE 1149.1 TAP and a March C- BIST controller for all 32 SRAMs.
 The design has two levels: `bht_slice`, hardened once and placed eight times, and
 `bht_top`.
 
-![placed bht_slice](runs/bht_slice_place.png)
+![routed bht_slice](runs/bht_slice_route.png)
 
-The placed slice of run `bht_slice_1_place`: the four SRAMs stand at the far (north) edge
-in back-to-back pairs, and the spine edge with its pins is to the south.
+The routed slice of run `bht_slice_8_signoff`: the four SRAMs stand at the far (north)
+edge in back-to-back pairs, and the spine edge with its pins is to the south.
 
-**The design is not signed off.** Both levels are placed at the real clock. Clock
-trees, routing, GDS and the whole sign-off runs are still to come, and every item that
-is not met yet stands in `signoff/pending` or in the table below.
+**The design is not signed off.** `bht_slice` passes its whole sign-off run
+(`SIGNOFF PASS bht_slice: 27 passed`, run `bht_slice_8_signoff`, commit `64255dc`), but
+its scan wiring misses the specification's share. `bht_top` is placed on the routed
+slice's views at the real clock. Its clock tree, routing, GDS and whole sign-off run are
+still to come. Every item that is not met stands in `signoff/pending` and in the table
+below.
+
+The RTL is frozen at the content of commit `08182fa`, declared at commit `794b282`
+(see the plan, section "RTL freeze"). An RTL change now needs a reason from a report, a
+review row or a failing test, named in its commit message.
 
 ## Targets and results
 
@@ -30,27 +37,31 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| workload throughput | at least 1,950 requests per 1,000 cycles | 2,000 | sign-off bench at `bht_top`, `1cd2e77` |
+| workload throughput | at least 1,950 requests per 1,000 cycles | 2,000 | `bht_slice_8_signoff` bench, `794b282` |
 | one slice under both ports (hotspot) | at least 990 decisions per 1,000 cycles | 1,000 | same |
 | latency without contention | at most 10 cycles | 8 | same |
 | throughput at 24 and 48 entries | at least 1,950 | 1,994 (8 retries) and 2,000 | `throughput_entries`, `dde71b9` |
-| bench on the RTL | every run passes | 12 of 12 at 28 entries | `scripts/bench.sh`, `08182fa` |
-| mutants, `bht_top` | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | CI, `e78b877` |
-| mutants, `bht_slice` | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | CI, `e78b877` |
+| bench on the RTL and netlists | every run passes | 12 of 12; gate-level on the synthesized and final slice netlists | `bht_slice_8_signoff`, `794b282` |
+| coverage | 90% of lines and branches | top 99.3% and 98.9%, slice 97.9% and 96.5% | sign-off coverage check, `794b282` |
+| mutants, `bht_top` | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | sign-off mutant check, `794b282` |
+| mutants, `bht_slice` | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `bht_slice_8_signoff`, `794b282` |
 | protocol models | every property | pass: 1,149,830 and 493,550 states | `make model`, `791a689` |
 | control outputs after reset (Icarus) | none unknown | 14 of 14 known | `four_state_sim.sh`, `5153bc8` |
-| slice size | about 22,000 placed cells | 22,437 placed at 28 entries | `bht_slice_3_place`, `6f93180` |
-| top's own size | about 15,000 cells | 44,241 synthesized, 47,178 placed | `bht_top_1_place` `f60dbdf`, `bht_top_3_place` |
-| core clock at SS, placed, ideal clocks | 1.111 ns met; -56 ps (5%) at placement | slice +9.3 ps; top -35.5 ps with scan flops in | `bht_slice_3_place` `6f93180`; `bht_top_3_place` on 32-entry slice views |
-| hold at FF, placed | no violation | slice +0.1 ps, top +12.0 ps | same |
-| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | not measured: no clock tree yet | |
-| SLVT share | at most 32% per level | slice 0.3%, top 2.9% | same |
-| partition utilization | 53% | 49.0% placed, sized for 53% after the measured 11.2% growth to route | `bht_slice_3_place` |
-| top channels | at most 12 um | 12 um spine and edges, 10 um elsewhere | `bht_top_1_place` |
-| static IR drop | 2.0% top, 0.4% slice at the analysed load | estimate 1.09% and 1.20% at the slice pins, 7.7% and 5.1% at the clock tap buffers | `bht_top_1_place`, estimate |
-| scan chains | eight per level, within 1% | slice 8 x 599 flops; top 6,779 to 6,780 flops, shift simulation not finished | `bht_slice_2_place`, `bht_top_2_scan` |
-| scan wiring | at most 4% of routed signal wiring | not routed; 5.6% of placed wirelength as an estimate | `bht_slice_1_place` |
-| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and the early checks | |
+| slice size | about 22,000 placed cells | 22,437 placed, 25,335 routed | `bht_slice_8_signoff`, `64255dc` |
+| top's own size | about 15,000 cells | 44,272 synthesized, 47,674 placed | `bht_top_4_place`, `64f55bb` |
+| core clock, slice, routed | 1.111 ns at every corner | setup +10.6 ps, hold +4.1 ps, every mode | `bht_slice_8_signoff`, `64255dc` |
+| core clock, top, placed | -56 ps (5%) at placement | -6.3 ps setup, +12.6 ps hold | `bht_top_4_place`, `64f55bb` |
+| clock slew at the slice's registers | at most 60 ps at TT | 57.96 ps | `bht_slice_8_signoff`, `64255dc` |
+| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 200 ps mean at SS; flat on the untreed placed top: 547.3 ps, 524.8 ps, skew 269.7 ps | `bht_slice_8_signoff`; `clock-insertion` on `bht_top_4_place` |
+| SLVT share | at most 32% per level | slice 0.6%, top 3.5% placed | same runs |
+| partition utilization | 53% | 53.1% routed | `bht_slice_8_signoff` |
+| top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place` |
+| static IR drop, slice | 0.4% at the analysed load | 0.30% | `bht_slice_8_signoff` |
+| static IR drop, top | 2.0% at the analysed load | estimate 2.23% and 2.10% on the placed top | `bht_top_4_place`, estimate |
+| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `scan-shift-slice` on `bht_slice_8_signoff`, `scan-shift-top` on `bht_top_4_place` |
+| scan wiring | at most 4% of routed signal wiring | slice 10.17%; top not routed | `bht_slice_8_signoff` |
+| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes and flags the faulty SRAM, with the routed slice under the placed top | `bist-final`, `42b0cb3` |
+| sign-off | SIGNOFF PASS at both levels | slice PASS; top not run beyond the early checks | `bht_slice_8_signoff` |
 
 ## Building
 
@@ -60,13 +71,24 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | target | what it builds |
 |---|---|
 | `make slice-place` | synthesis, floorplan, scan and placement of `bht_slice`, mode reports and the floorplan check |
-| `make top-synth`, `make top-place` | the same for `bht_top`, on the slice's abstract views |
+| `make slice-final`, `make slice-views` | the slice's clock tree, routing, ECO stage, final database, GDS and mode reports, then its LEF and one Liberty view per corner for the top |
+| `make top-synth`, `make top-place` | synthesis, floorplan, scan and placement of `bht_top` on the slice's views |
+| `make top-cts`, `make top-route`, `make top-final` | the top's clock tree, routing, ECO stage, final database and GDS |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every own check below, one line each (hours; outside CI) |
+| `make flat-timing`, `make clock-insertion` | flat timing of both levels' final netlists with every slice's SPEF, every mode at SS and FF; insertion and skew through the hierarchy |
+| `make ir-scaled` | static IR drop of the top at 1.25 times the heavier of the workload and BIST |
+| `make scan-shift-slice`, `make scan-shift-top` | scan shift through every chain of the final netlists |
+| `make bist-final` | March C- on all 32 SRAMs through the TAP on the final netlists of both levels |
+| `make check-slice-final` | scan wiring share, SLVT share and scan shift on the routed slice |
 | `make model` | both Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make model-unclaimed`, `make model-fault` | the models' counterexample without claims, and the seeded faults |
 | `scripts/bench.sh` | the self-checking bench in Verilator, all twelve runs |
 | `scripts/throughput_entries.sh` | the workload at 24 and 48 tracker entries |
 | `scripts/four_state_sim.sh` | four-state simulation in Icarus: no control output unknown after reset |
-| `scripts/scan_shift_sim.py` | scan shift through every chain of a placed or routed netlist |
+
+The own checks' deliberately wrong inputs are in `tests/cases/`. A target named after a
+check with `-bad` added (for example `make flat-timing-bad`) passes only when that check
+rejects its wrong input.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with its built-in
 `read_slang`, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
