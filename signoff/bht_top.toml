@@ -1,6 +1,10 @@
 include = "signoff/bht_top.limits.toml"
 design = "designs/bht_top.json"
 
+# The top holds 191,000 cells through its eight slices, so every tool gets
+# four times its usual time.
+patience = 4
+
 # The slice's views; an early run may name another folder by -D slice_views=...
 [vars]
 slice_views = "build/bht_slice/views"
