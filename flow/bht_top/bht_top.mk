@@ -14,7 +14,7 @@ SLICE_ODB ?= $(SLICE)/6_final.odb
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/bht_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/bht_slice_$(corner).lib)
 
 .PHONY: top-synth top-slice-views top-floorplan top-place top-reports top-image top-ir check-top-floorplan \
-	check-top-floorplan-bad top-early
+	check-top-floorplan-bad top-early top-cts top-route top-final top-final-reports
 
 # SYNTHESIS
 # bht_slice is a black box here. OpenSTA reads no parameters on a cell, so
@@ -88,6 +88,76 @@ $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/bht_top/image.tcl
 		> $(TOP)/logs/3_place_image.log 2>&1
 	@test -s $@
 
+# CLOCK TREE, ROUTING AND ECO
+define top_stage
+	@mkdir -p $(TOP)/logs
+	$(TOP_OPENROAD) flow/bht_top/$(1).tcl > $(TOP)/logs/$(2).log 2>&1 \
+		|| { tail -20 $(TOP)/logs/$(2).log; exit 1; }
+endef
+
+$(TOP)/stamps/cts: $(TOP)/3_place.odb $(TOP_SETUP) $(TOP_SDC) flow/bht_top/clock.tcl FORCE
+	$(call stamp)
+
+# Hold is repaired in a second session with the FF corner alone.
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(call top_stage,clock,4_cts)
+	CORNER=FF $(TOP_OPENROAD) flow/bht_top/clock.tcl > $(TOP)/logs/4_cts_hold.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/4_cts_hold.log; exit 1; }
+
+# The global route stops the run when its setup is too far off to be worth
+# detailed routing; its report is kept for reading.
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb $(TOP_SETUP) $(TOP_SDC) flow/bht_top/global_route.tcl FORCE
+	$(call stamp)
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
+	$(call top_stage,global_route,5_1_grt)
+
+$(TOP)/stamps/route: $(TOP)/5_1_grt.odb $(TOP_SETUP) flow/bht_top/route.tcl FORCE
+	$(call stamp)
+
+$(TOP)/5_route.odb: $(TOP)/stamps/route
+	$(call top_stage,route,5_route)
+
+$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP_SETUP) $(TOP_SDC) flow/bht_top/eco.tcl FORCE
+	$(call stamp)
+
+$(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
+	$(call top_stage,eco,5_2_eco)
+
+# FINAL DATABASE, NETLIST AND GDS
+$(TOP)/stamps/final: $(TOP)/5_2_eco.odb $(TOP_SETUP) flow/bht_top/final.tcl FORCE
+	$(call stamp)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/stamps/final
+	$(call top_stage,final,6_final)
+
+# As in the slice's rule, the technology file sits beside the DEF, and the
+# cells stay instances of the kit's GDS. Every slice instance takes the
+# slice's own GDS, whose SRAMs are empty cells.
+TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(SLICE_VIEWS)/bht_slice.lef
+
+$(TOP)/6_final.lyt: $(KIT)/KLayout/asap7.lyt $(SLICE_VIEWS)/bht_slice.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TOP_LEFS) --reference-dir $(TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/6_final.lyt $(KIT_GDS) $(SLICE)/6_final.gds
+	GDS_ALLOW_EMPTY='fakeram7_256x32' klayout -zz -rd design_name=bht_top -rd in_def=$(TOP)/6_final.def \
+		-rd in_files="$(KIT_GDS) $(SLICE)/6_final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/6_final.lyt \
+		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_final_gds.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/6_final_gds.log; exit 1; }
+	@! grep -i "warn.*via\|error" $(TOP)/logs/6_final_gds.log
+
+# Routed timing with the extracted parasitics and the slices' views, one
+# session for each mode and corner (6_final_MODE_CORNER.rpt).
+TOP_FINAL_REPORTS := $(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(TOP)/reports/6_final_$(mode)_$(corner).rpt))
+
+$(TOP)/reports/6_final_%.rpt: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_SETUP) flow/bht_top/final.tcl $(TOP_SDC)
+	@mkdir -p $(@D) $(TOP)/logs
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/bht_top/final.tcl \
+		> $(TOP)/logs/6_final_$*.log 2>&1 || { tail -20 $(TOP)/logs/6_final_$*.log; exit 1; }
+	@head -8 $@
+
 top-synth: $(TOP)/1_synth.v
 top-slice-views: $(SLICE_VIEW_FILES)
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -97,6 +167,11 @@ top-ir: $(TOP)/reports/ir_VDD.rpt
 top-place: $(TOP)/3_place.odb
 	$(MAKE) -j4 top-reports
 	$(MAKE) top-ir top-image check-top-floorplan
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_2_eco.odb
+top-final-reports: $(TOP_FINAL_REPORTS)
+top-final: $(TOP)/6_final.gds $(TOP)/6_final.v
+	$(MAKE) -j4 top-final-reports
 
 # FLOORPLAN CHECK
 check-top-floorplan: $(TOP)/3_place.odb

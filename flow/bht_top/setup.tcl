@@ -55,10 +55,45 @@ set scan_chains 8
 set scan_keep_out {*reset_sync* u_tap.*}
 set scan_sync_pattern {*first_stage*}
 
+# CLOCK TREE
+# LVT buffers, as in the slice. The trunk and taps come from placement; the
+# builder makes the trees below the register roots and on the TAP clock, and
+# takes the clock gates as macro sinks.
+set tap_clock_port jtag_tck
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_gate_fanout 10
+set clock_gate_span 20
+set clock_gate_cluster_size 12
+set clock_gate_cluster_diameter 30
+
+# REPAIR
+# Hold is repaired at FF with this margin in ps. Slew is repaired to a
+# margin in percent until the top is extracted, because the scan enable's
+# nets to the gate clones read slower extracted than estimated in the slice.
+set hold_margin 8
+set slew_margin 25
+
 # ROUTING
 # M7 crosses the slices, which stop at M6; M8 and M9 carry power only.
+# Detailed routing starts only from a global route whose setup WNS at SS
+# lies above the floor, in ps.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustment 0.25
+set route_setup_floor -30
+
+# FILL
+# Each threshold flavour has fill of its own, and a gap takes the flavour of
+# its neighbours' implant.
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 proc set_level_layers {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -1,0 +1,77 @@
+source flow/bht_top/setup.tcl
+
+load_top_stage 5_route {SS FF}
+set_level_layers
+set_kit_dont_use 0
+set block [ord::get_db_block]
+file mkdir $reports_dir
+
+# EXTRACTED PARASITICS
+# The routed top is judged as signoff judges it: extracted, and read for
+# each corner on its own. The SDC follows them, so that the port budgets
+# count from the mean clock arrival of the routed trees.
+set spef [level_dir $level]/5_route.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+
+# Hold on the captures of axi_clk is left out of this two-corner session,
+# which mixes that clock's latency between the corners, as in the clock
+# stage's repair. The final reports time each corner alone.
+set_false_path -hold -to [get_clocks axi_clk]
+set setup_before [sta::worst_slack -max -corner SS]
+set hold_before [sta::worst_slack -min -corner FF]
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+utl::info FLW 901 [format "routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew and %d capacitance violations" \
+    $setup_before $hold_before $slew_before $cap_before]
+
+# REPAIR
+# Only a routed top that misses timing, slew or capacitance is touched. The
+# repair works on the extracted parasitics and a fresh global route. As in
+# the slice, every signal wire then goes and the top is routed again on the
+# new guides, because a router that keeps the untouched wires takes every
+# net for new and leaves broken nets.
+if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
+    remove_fillers
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    global_route
+    global_route -start_incremental
+    repair_design
+    set_kit_dont_use 1
+    repair_timing -setup -repair_tns 100
+    set_kit_dont_use 0
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports_dir/5_2_eco_congestion.rpt
+
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports_dir/5_2_eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_macros
+    check_supply $supply_nets 0
+    report_cells $level 5_2_eco
+    save_stage $level 5_2_eco
+    exit
+}
+
+# UNTOUCHED
+# Extraction drops the router's patches from the session's database, so a
+# top that needs no repair goes on as the router wrote it.
+report_cells $level 5_2_eco
+file copy -force [stage_db $level 5_route] [stage_db $level 5_2_eco]

@@ -1,0 +1,68 @@
+source flow/bht_top/setup.tcl
+
+# The port budgets count from the registers' mean clock arrival, so the
+# SDC is read once the wires have an estimate.
+load_top_stage 4_cts {SS FF}
+set_level_layers
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_kit_dont_use 0
+file mkdir $reports_dir
+
+# Hold on the captures of axi_clk is left out of this two-corner session,
+# which mixes that clock's latency between the corners, as in the clock
+# stage's repair.
+set_false_path -hold -to [get_clocks axi_clk]
+
+# GLOBAL ROUTE
+# The router stops on any overflow, so a route that passes has none.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports_dir/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# With global-route parasitics: slew and capacitance, setup at SS, then hold
+# at FF with the same margin as after the tree. The router's incremental
+# mode brackets only the legalization, as in the slice, and setup and hold
+# are repaired once more on the legalized result.
+repair_design -slew_margin $slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+foreach round {1 2} {
+    set_kit_dont_use 1
+    repair_timing -setup -repair_tns 100
+    set_kit_dont_use 0
+    repair_timing -hold -hold_margin $hold_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports_dir/5_1_grt_congestion_$round.rpt
+    estimate_parasitics -global_routing
+}
+check_placement -verbose
+global_connect
+
+# JUDGEMENT
+# Detailed routing takes most of the run, so the route stops here unless
+# setup at SS is nearly met.
+set setup_wns [sta::worst_slack -max -corner SS]
+set hold_wns [sta::worst_slack -min -corner FF]
+set report [open $reports_dir/5_1_grt.txt w]
+puts $report [format "setup WNS %.1f ps at SS" $setup_wns]
+puts $report [format "setup TNS %.1f ps at SS" [sta::total_negative_slack -max -corner SS]]
+puts $report [format "hold WNS %.1f ps at FF, captures on axi_clk left out" $hold_wns]
+close $report
+report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 >> $reports_dir/5_1_grt.txt
+check_constrained
+report_cells $level 5_1_grt
+report_tns
+save_stage $level 5_1_grt
+if {$setup_wns < $route_setup_floor} {
+    utl::error FLW 801 [format "setup WNS %.1f ps at global route, below %.1f ps" $setup_wns $route_setup_floor]
+}
