@@ -65,4 +65,8 @@ write_verilog -remove_cells $physical $final.v
 # so one SPEF is written and read for each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+file delete -force $final.spef
 write_spef $final.spef
+if {![file exists $final.spef]} {
+    utl::error FLW 1001 "extraction wrote no parasitics"
+}
