@@ -17,13 +17,15 @@ The design has two levels: `bht_slice`, hardened once and placed eight times, an
 ![routed bht_slice](runs/bht_slice_route.png)
 
 The routed slice of run `bht_slice_8_signoff`: the four SRAMs stand at the far (north)
-edge in back-to-back pairs, and the spine edge with its pins is to the south.
+edge in back-to-back pairs, and the spine edge with its pins is to the south. The placed
+top of run `bht_top_4_place` is in `runs/bht_top_place.png`.
 
 **The design is not signed off.** `bht_slice` passes its whole sign-off run
 (`SIGNOFF PASS bht_slice: 27 passed`, run `bht_slice_8_signoff`, commit `64255dc`), but
 its scan wiring misses the specification's share. `bht_top` is placed on the routed
-slice's views at the real clock. Its clock tree, routing, GDS and whole sign-off run are
-still to come. Every item that is not met stands in `signoff/pending` and in the table
+slice's views at the real clock and has its clock tree (run `bht_top_5_cts`), but its
+global route overflows at the west end of the die, so the top has no detailed route, GDS
+or whole sign-off run yet. Every item that is not met stands in `signoff/pending` and in the table
 below.
 
 The RTL is frozen at the content of commit `08182fa`, declared at commit `794b282`
@@ -52,16 +54,17 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | core clock, slice, routed | 1.111 ns at every corner | setup +10.6 ps, hold +4.1 ps, every mode | `bht_slice_8_signoff`, `64255dc` |
 | core clock, top, placed | -56 ps (5%) at placement | -6.3 ps setup, +12.6 ps hold | `bht_top_4_place`, `64f55bb` |
 | clock slew at the slice's registers | at most 60 ps at TT | 57.96 ps | `bht_slice_8_signoff`, `64255dc` |
-| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 200 ps mean at SS; flat on the untreed placed top: 547.3 ps, 524.8 ps, skew 269.7 ps | `bht_slice_8_signoff`; `clock-insertion` on `bht_top_4_place` |
+| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 200 ps mean at SS; top tree 595.9 ps mean at SS (`axi_clk` 481.6 ps), latest not measured without derates; flat skew not measured on the tree | `bht_slice_8_signoff`; `bht_top_5_cts`, `b6ace35` |
 | SLVT share | at most 32% per level | slice 0.6%, top 3.5% placed | same runs |
 | partition utilization | 53% | 53.1% routed | `bht_slice_8_signoff` |
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place` |
 | static IR drop, slice | 0.4% at the analysed load | 0.30% | `bht_slice_8_signoff` |
 | static IR drop, top | 2.0% at the analysed load | estimate 2.23% and 2.10% on the placed top | `bht_top_4_place`, estimate |
 | scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `scan-shift-slice` on `bht_slice_8_signoff`, `scan-shift-top` on `bht_top_4_place` |
-| scan wiring | at most 4% of routed signal wiring | slice 10.17%; top not routed | `bht_slice_8_signoff` |
+| scan wiring | at most 4% of routed signal wiring | slice 10.17%; top not routed (global route overflows) | `bht_slice_8_signoff`; `bht_top_5_cts` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes and flags the faulty SRAM, with the routed slice under the placed top | `bist-final`, `42b0cb3` |
-| sign-off | SIGNOFF PASS at both levels | slice PASS; top not run beyond the early checks | `bht_slice_8_signoff` |
+| sign-off | SIGNOFF PASS at both levels | slice PASS; top not run beyond the early checks | `bht_slice_8_signoff`, `64255dc` |
+| top global route | no overflow | 146,421 overflow on a trial placement, mostly beside the ingress and egress at the west end | `bht_top_5_cts`, `b6ace35` |
 
 ## Building
 
