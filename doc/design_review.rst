@@ -10,19 +10,18 @@ the Barranca-HT implementation plan and the Barranca-HT interface specification.
 A row is closed once its covering run has passed, and open otherwise, with what is
 missing. The statuses rest on these runs:
 
-- The bench's twelve runs passed sign-off's lock, design and bench checks at ``bht_top``
-  on commit ``cfdd493`` (16 of 16 bench items), so every bench run in the table passed
-  there. They ran on the RTL only, because no gate-level simulation has run yet.
-- Sign-off's mutant check on the same commit caught 23 of the 30 mutants of the general
-  draw, where at least 26 are needed, so it fails. We are answering the survivors with
-  better bench tests.
+- The bench's twelve runs pass sign-off's bench check on the RTL at both levels, and its
+  gate-level check on the synthesized and final slice netlists (run
+  ``bht_slice_8_signoff``, commit ``794b282``), so every bench run in the table passed
+  there.
+- Sign-off's mutant check catches 27 of 30 and 19 of 20 mutants at ``bht_top`` and 28 of
+  30 and 17 of 20 at ``bht_slice``, and its coverage check reads at least 96.5% of lines
+  and branches at both levels.
 - Both Murphi models passed every property with claims on commit ``791a689``.
 - The four-state simulation and the workload at 24 and 48 entries ran on the RTL.
-- The first placements, runs ``bht_slice_1_place`` (commit ``ea61b26``) and
-  ``bht_top_1_place`` (commit ``f60dbdf``), each passed its floorplan check.
-
-The top's global route, the clock trees, routing, the crossings check, gate-level
-simulation and the whole sign-off runs have not run yet.
+- The slice passed its whole sign-off run, the crossings check included. The top is
+  placed and has its clock tree, but it is not routed, so its crossings, gate-level and
+  whole sign-off checks have not run.
 
 .. list-table::
    :header-rows: 1
