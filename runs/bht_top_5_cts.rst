@@ -80,4 +80,8 @@ What failed or went unchecked
 - No detailed route, ECO stage, GDS, extraction or whole sign-off run of the top.
 - The congestion figures above come from the trial placement, not from this run's
   placement, whose global route was stopped before it reported.
-- Flat insertion and skew through both levels were not measured on this tree.
+- ``make clock-insertion`` ran on this tree's netlist with the routed slice's SPEF but
+  no top SPEF, so the top's trunk and tree wires had no delay. It read 444.6 ps latest
+  clk insertion at SS and a skew of 139.8 ps at SS, 108.2 ps at TT and 90.9 ps at FF,
+  from ``dealloc_valid[0]_reg`` at the top to an SRAM clock pin in ``u_slice_0``, and
+  failed its parasitics lines. These figures are not the tree's own.
