@@ -25,8 +25,8 @@ top of run `bht_top_4_place` is in `runs/bht_top_place.png`.
 its scan wiring misses the specification's share. `bht_top` is placed on the routed
 slice's views at the real clock and has its clock tree (run `bht_top_5_cts`), but its
 global route overflows at the west end of the die, so the top has no detailed route, GDS
-or whole sign-off run yet. Every item that is not met stands in `signoff/pending` and in the table
-below.
+or whole sign-off run yet. Every item that is not met stands in `signoff/pending` and in
+the table below.
 
 The RTL is frozen at the content of commit `08182fa`, declared at commit `794b282`
 (see the plan, section "RTL freeze"). An RTL change now needs a reason from a report, a
@@ -54,7 +54,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | core clock, slice, routed | 1.111 ns at every corner | setup +10.6 ps, hold +4.1 ps, every mode | `bht_slice_8_signoff`, `64255dc` |
 | core clock, top, placed | -56 ps (5%) at placement | -6.3 ps setup, +12.6 ps hold | `bht_top_4_place`, `64f55bb` |
 | clock slew at the slice's registers | at most 60 ps at TT | 57.96 ps | `bht_slice_8_signoff`, `64255dc` |
-| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 200 ps mean at SS; top tree 595.9 ps mean at SS (`axi_clk` 481.6 ps), latest not measured without derates; flat skew not measured on the tree | `bht_slice_8_signoff`; `bht_top_5_cts`, `b6ace35` |
+| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 200 ps mean at SS; top tree 595.9 ps mean at SS (`axi_clk` 481.6 ps), latest not measured without derates; flat skew 139.8 ps at SS without the top's wire parasitics, so not final | `bht_slice_8_signoff`; `bht_top_5_cts`, `b6ace35` |
 | SLVT share | at most 32% per level | slice 0.6%, top 3.5% placed | same runs |
 | partition utilization | 53% | 53.1% routed | `bht_slice_8_signoff` |
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place` |
