@@ -45,41 +45,53 @@ iteration 15 of 50 when it was stopped::
     [INFO GRT-0101] Running extra iterations to remove overflow.
     [INFO GRT-0102] Start extra iteration 15/50
 
-A congestion run limited to five iterations on a trial placement of the same netlist
-(the egress fenced in the west channel only) ended with 146,421 of overflow::
+A separate global route of this run's clock-stage database, with five overflow
+iterations a round and congestion allowed, took 45 minutes and ended with 245,345 of
+overflow::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M2              759156        393689           51.86%            20 /  2 / 49311
-    M3              876877        415762           47.41%             2 / 16 / 63205
-    M4              780135        414986           53.19%            16 /  1 / 19699
-    M7              421200         45758           10.86%             0 /  5 / 756
-    Total          4021683       1641017           40.80%            49 / 32 / 146421
+    M2              759657        458862           60.40%            27 /  1 / 104517
+    M3              876877        477052           54.40%             2 / 22 / 76905
+    M4              780135        432197           55.40%            20 /  2 / 35540
+    M5              649467        191272           29.45%             2 /  9 / 13803
+    M6              534848        226125           42.28%            15 /  1 / 10990
+    M7              421200         42536           10.10%             1 /  4 / 3590
+    Total          4022184       1828044           45.45%            67 / 39 / 245345
 
-Average use is only 41%. Of the overflow listed in its congestion report, 91% lies on
-grid edges of zero capacity over the slices, which block M2 to M6, and the rest at the
-west ends of the channels. Summed over 50 x 25 um tiles, the west 100 um of the die holds
-most of it (2,400 to 3,200 per tile beside the west edge). There the ingress (3,329
-registers) and the response egress (2,772 registers), with the lanes that reach them
-from every slice, share the 10 um west channel and the channels' west ends.
+Average use is only 45%, and M7, the one layer that crosses the slices, carries 10%. Of
+the overflow listed in the congestion report, 90% lies on grid edges of zero capacity
+over the slices, which block M2 to M6. Summed over 50 x 25 um tiles, two areas hold most
+of it:
+
+- the west 150 um (up to 3,917 a tile), where the ingress (3,329 registers) and the
+  response egress (2,772 registers, fenced at the west ends of the edge channels and in
+  the west channel) meet all their lanes;
+- the spine centre between x = 250 and 400 um (up to 2,363 a tile), where the centre's
+  registers, the column stages and the south pins' nets to the AXI4-Lite, TAP and BIST
+  units cross.
+
+A trial placement of the same netlist with only the egress's ports fenced, routed the
+same way, gave 146,421, mostly at the west end.
 
 Cause and next step
 -------------------
 
 The top's own logic is about three times the plan's estimate (44,272 synthesized cells
-against 15,000), and after the tree the channels hold 84.8% of their area in cells. The
-west end of the die cannot carry the ingress, the egress and their lanes in 10 to 12 um
-channels. No router setting absorbs overflow of this size. The fix lies in the floorplan
-and placement: less cell area in the west channels (fewer gate clones, whose fanout limit
-can rise, and the egress's lane buffers moved out of the west end), or a different
-arrangement of the ingress and egress within the 12 um limit on channels. Each idea is to
-be judged at global route before any detailed routing.
+against 15,000), and the flow's utilization figure reads 84.8% after the tree. The west
+end and the spine centre cannot carry their units and lanes in 10 to 12 um channels as
+placed, and no router setting absorbs overflow of this size. The fix lies in the
+floorplan and placement: less cell area in the crowded channels (fewer gate clones, whose
+fanout limit can rise, and the egress's lane buffers moved out of the west end), the
+south pins' nets kept on M7 over the slices, or a different arrangement of the ingress,
+egress and centre units within the 12 um limit on channels. Each idea is to be judged at
+global route before any detailed routing.
 
 What failed or went unchecked
 -----------------------------
 
 - No detailed route, ECO stage, GDS, extraction or whole sign-off run of the top.
-- The congestion figures above come from the trial placement, not from this run's
-  placement, whose global route was stopped before it reported.
+- Why the router spends 90% of its overflow on edges over the slices while M7 stays at
+  10% has not been found.
 - ``make clock-insertion`` ran on this tree's netlist with the routed slice's SPEF but
   no top SPEF, so the top's trunk and tree wires had no delay. It read 444.6 ps latest
   clk insertion at SS and a skew of 139.8 ps at SS, 108.2 ps at TT and 90.9 ps at FF,

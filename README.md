@@ -64,7 +64,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan wiring | at most 4% of routed signal wiring | slice 10.17%; top not routed (global route overflows) | `bht_slice_8_signoff`; `bht_top_5_cts` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes and flags the faulty SRAM, with the routed slice under the placed top | `bist-final`, `42b0cb3` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS; top not run beyond the early checks | `bht_slice_8_signoff`, `64255dc` |
-| top global route | no overflow | 146,421 overflow on a trial placement, mostly beside the ingress and egress at the west end | `bht_top_5_cts`, `b6ace35` |
+| top global route | no overflow | 245,345 overflow, mostly at the west end (ingress and response egress) and the spine centre | `bht_top_5_cts`, `b6ace35` |
 
 ## Building
 
