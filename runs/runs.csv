@@ -13,4 +13,4 @@ bht_slice_6_route,6f93180+changes,bht_slice,6_final,7.1,0.0,1.4,0,0,3886.0,53.1,
 bht_slice_7_signoff,a992b72,bht_slice,6_final,9.2,0.0,2.7,0,0,3890.3,53.1,"whole sign-off run: FAIL on clocks (60.8 ps clock slew at TT on two lockup latches) and record; 26 checks passed; scan wiring 10.15%; 16.26 mW"
 bht_top_4_place,64255dc+changes,bht_top,3_place,-6.3,-25.0,12.6,,,,84.0,"first on the routed 28-entry slice's views; response egress fenced at the west ends of the edge channels; setup repaired again after legalization; 47674 cells; was -454.5 ps without the fences"
 bht_slice_8_signoff,64255dc,bht_slice,6_final,10.6,0.0,4.1,0,0,3885.4,53.1,"SIGNOFF PASS, 27 checks; lockup latches clocked by own BUFx8; worst clock slew 57.96 ps at TT; 16.28 mW; IR 0.30%; scan wiring 10.17% (own check, fails)"
-bht_top_5_cts,b6ace35,bht_top,4_cts,-13.2,-35.0,7.7,,,,84.8,"clock tree: 1353 gate clones, edge roots, hold at FF alone; mean clk insertion 595.9 ps at SS; global route stopped in overflow iteration 15 of 50; a trial placement's congestion run left 146421 overflow; 53849 cells"
+bht_top_5_cts,b6ace35,bht_top,4_cts,-13.2,-35.0,7.7,245345,,,84.8,"clock tree: 1353 gate clones, edge roots, hold at FF alone; mean clk insertion 595.9 ps at SS; global route stopped in overflow iteration 15 of 50; a global route with congestion allowed left 245345 overflow; 53849 cells"
