@@ -60,9 +60,9 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place` |
 | static IR drop, slice | 0.4% at the analysed load | 0.30% | `bht_slice_8_signoff` |
 | static IR drop, top | 2.0% at the analysed load | estimate 2.23% and 2.10% on the placed top | `bht_top_4_place`, estimate |
-| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `scan-shift-slice` on `bht_slice_8_signoff`, `scan-shift-top` on `bht_top_4_place` |
+| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_8_signoff`, `make scan-shift-top` on `bht_top_4_place` with it, `45fc145` |
 | scan wiring | at most 4% of routed signal wiring | slice 10.17%; top not routed (global route overflows) | `bht_slice_8_signoff`; `bht_top_5_cts` |
-| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes and flags the faulty SRAM, with the routed slice under the placed top | `bist-final`, `42b0cb3` |
+| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_8_signoff` under the placed top of `bht_top_4_place` | `make bist-final`, `45fc145` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS; top not run beyond the early checks | `bht_slice_8_signoff`, `64255dc` |
 | top global route | no overflow | 245,345 overflow, mostly at the west end (ingress and response egress) and the spine centre | `bht_top_5_cts`, `b6ace35` |
 
