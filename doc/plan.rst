@@ -859,8 +859,9 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen as it stands at commit ``08182fa``, which every later build has used.
-The freeze was declared at commit ``794b282``, where coverage joined CI (99.3% of lines
-and 98.9% of branches at ``bht_top``, 97.9% and 96.5% at ``bht_slice``). From then on an
+Coverage joined CI at commit ``794b282`` (99.3% of lines and 98.9% of branches at
+``bht_top``, 97.9% and 96.5% at ``bht_slice``), and the freeze was declared at commit
+``64f55bb``. From then on an
 RTL change needs a reason from a report, a review row or a failing test, named in its
 commit message. The open review rows C1, C3 and E1 are such reasons.
 

@@ -28,8 +28,8 @@ global route overflows at the west end of the die, so the top has no detailed ro
 or whole sign-off run yet. Every item that is not met stands in `signoff/pending` and in
 the table below.
 
-The RTL is frozen at the content of commit `08182fa`, declared at commit `794b282`
-(see the plan, section "RTL freeze"). An RTL change now needs a reason from a report, a
+The RTL is frozen at the content of commit `08182fa`, declared at commit `64f55bb` once
+coverage had joined CI (see the plan, section "RTL freeze"). An RTL change now needs a reason from a report, a
 review row or a failing test, named in its commit message.
 
 ## Targets and results
