@@ -91,7 +91,8 @@ What failed or went unchecked
 
 - No detailed route, ECO stage, GDS, extraction or whole sign-off run of the top.
 - Why the router spends 90% of its overflow on edges over the slices while M7 stays at
-  10% has not been found.
+  10% has not been found. The slice's LEF obstructs M1 to M6 only, so M7 is open over
+  the slices.
 - ``make clock-insertion`` ran on this tree's netlist with the routed slice's SPEF but
   no top SPEF, so the top's trunk and tree wires had no delay. It read 444.6 ps latest
   clk insertion at SS and a skew of 139.8 ps at SS, 108.2 ps at TT and 90.9 ps at FF,
