@@ -14,3 +14,4 @@ bht_slice_7_signoff,a992b72,bht_slice,6_final,9.2,0.0,2.7,0,0,3890.3,53.1,"whole
 bht_top_4_place,64255dc+changes,bht_top,3_place,-6.3,-25.0,12.6,,,,84.0,"first on the routed 28-entry slice's views; response egress fenced at the west ends of the edge channels; setup repaired again after legalization; 47674 cells; was -454.5 ps without the fences"
 bht_slice_8_signoff,64255dc,bht_slice,6_final,10.6,0.0,4.1,0,0,3885.4,53.1,"SIGNOFF PASS, 27 checks; lockup latches clocked by own BUFx8; worst clock slew 57.96 ps at TT; 16.28 mW; IR 0.30%; scan wiring 10.17% (own check, fails)"
 bht_top_5_cts,b6ace35,bht_top,4_cts,-13.2,-35.0,7.7,245345,,,84.8,"clock tree: 1353 gate clones, edge roots, hold at FF alone; mean clk insertion 595.9 ps at SS; global route stopped in overflow iteration 15 of 50; a global route with congestion allowed left 245345 overflow; 53849 cells"
+bht_top_6_grt,55192ba+changes,bht_top,4_cts,-33.8,-106.4,7.5,163222,,,,"M7 had no capacity over the slices with M2 to M7 as the router's range; with M8 in range at zero capacity the overflow of bht_top_5_cts's database fell from 245345 to 163222 (five iterations a round); three fence changes left 135537 to 141403 with no iterations (139439 before) and were not kept; trunk step 120 um: mean clk insertion 547.2 ps at SS on the first of them; WNS, TNS and hold are of that trial"

@@ -6,7 +6,10 @@
 # buffers are placed here and fixed; the tree below each root is built later.
 set trunk_cell BUFx12f_ASAP7_75t_L
 set tap_cell BUFx16f_ASAP7_75t_L
-set trunk_step 60.0
+# Each trunk buffer costs about 30 ps at SS, more than the wire it saves: a
+# step of 120 um in place of 60 um took the mean clk insertion of the top's
+# registers from 595.9 to 547.2 ps at SS (runs bht_top_5_cts, bht_top_6_grt).
+set trunk_step 120.0
 
 proc to_dbu {value} {
     global dbu

@@ -1,5 +1,9 @@
 source flow/bht_top/setup.tcl
 
+# Detailed routing is most of the top's run time, so this stage runs on
+# eight threads, pinned so that its result repeats.
+set_thread_count 8
+
 load_top_stage 5_route {SS FF}
 set_level_layers
 set_kit_dont_use 0

@@ -95,8 +95,15 @@ foreach flavour {L R SL} {
     }
 }
 
+# With M2 to M7 as its range, the global router gave M7 no capacity over the
+# slices, whose abstract obstructs M1 to M6 only, so that no route crossed a
+# slice (run bht_top_6_grt). With M8 in the range M7 keeps its tracks there.
+# M8 therefore stays in the global router's range with no capacity, so that
+# no route uses it, and detailed routing stops at M7.
+set global_route_layers M2-M8
 proc set_level_layers {} {
-    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_routing_layers -signal $::global_route_layers -clock $::clock_layers
+    set_global_routing_layer_adjustment M8 1.0
 }
 
 # Cell Liberty of every corner named, with the slice's view of each.
