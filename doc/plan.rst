@@ -554,13 +554,27 @@ west              between a corner and the egress   one row's eight ``rsp_`` and
                                                     or buffer heads, about 8 x 30                240
 ================= ================================= ============================================ ======= =========
 
-The first global route of the top checks these shares.
+The first global route of the top checks these shares. It found them about twice too
+low: a lower bound of each channel's horizontal demand from the placed top
+(``scripts/channel_cuts.py``) reached 950 nets against about 520 tracks (M2 included) at
+the spine's west end, where the ingress meets its pins, in both edge channels between
+x = 75 and 140 um, where the egress's lane buffers meet the first memory stages, and at
+the spine's centre (run ``bht_top_6_grt``). No arrangement of fences inside the channels
+brought the overflow below 135,000.
+
+The top therefore also routes across the slices. A slice routes its signals and clocks
+on M2 to M5 only, so that its M6 holds nothing but its supply straps, which are its M6
+pins. The top then has M6 (east and west, between those straps, about 80% of its tracks)
+and M7 (north and south) over every slice. On the placement of run ``bht_top_6_grt`` this
+took the global route's overflow from 141,489 to 14,337. The slice's abstract shows no M6
+obstruction, and the script that writes it stops if any signal or clock wire of the slice
+lies on M6.
 
 Clock tree
 ----------
 
 The clock enters at the south-west corner from the mesh stop's clock spine. A pre-placed
-trunk of ``BUFx12f`` every 60 um runs north in the west channel to the spine and east
+trunk of ``BUFx12f`` every 120 um runs north in the west channel to the spine and east
 along the spine to its centre. There it splits into two branches and then into one tap
 (``BUFx16f``) per column, so that every tap sees the same length of trunk, about 560 um.
 Each tap drives the two slice clock pins of its column and the column's registers. The
@@ -587,9 +601,10 @@ in the centre, and its crossings are bounded rather than balanced.
 Power
 -----
 
-A slice routes on M1 to M6. It has the M1 and M2 rails of its rows, M5 straps (0.12 um
-wide at a 2.16 um pitch) that also pick up the SRAMs' M4 supply pins, and M6 straps
-(0.288 um at 4.32 um) over its whole area, which are its supply pins. The top routes
+A slice routes its signals on M2 to M5 and its power on M1 to M6. It has the M1 and M2
+rails of its rows, M5 straps (0.12 um wide at a 2.16 um pitch) that also pick up the
+SRAMs' M4 supply pins, and M6 straps (0.288 um at 4.32 um) over its whole area, which
+are its supply pins and the only shapes on its M6. The top routes
 signals on M2 to M7 and places M7 straps (0.544 um, a VDD and VSS pair every 5.4 um)
 over the whole die, joined to the slices' M6 pins. The channel rows' M1 and M2 rails
 join the M7 straps through via stacks, so that no M4 to M6 track in a channel is given to

@@ -161,6 +161,10 @@ source $kit_dir/openRoad/tapcell.tcl
 # POWER
 source flow/bht_slice/pdn.tcl
 
+# M6 outside the SRAM block is left to the supply straps and to the top, and
+# is obstructed for every later stage's wires (see "ROUTING" in setup.tcl).
+obstruct_free_layer [ord::get_db_block]
+
 check_macros
 check_supply $supply_nets 1
 report_design_area

@@ -8,8 +8,8 @@ set reports [level_dir $level]/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# Signals stay on M2 to M6, under the top's M7 straps, as the layer
-# settings say.
+# Signals and clocks stay on M2 to M6, on M6 only over the SRAM block,
+# where the floorplan's obstructions leave it open.
 detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # FILL

@@ -42,16 +42,71 @@ set far_pins {rsp_* gnt_* mem_* dealloc*}
 set pin_layers {M3 M5}
 
 # ROUTING
-# The kit's own global-route adjustment on every signal layer. Detailed
-# routing starts only from a global route whose setup WNS at SS lies above
-# the floor, in ps.
+# The slice routes on M2 to M6, but its signals and clocks use M6 only over
+# its SRAM block, where nothing else runs east and west: the SRAMs obstruct
+# M1 to M4. Everywhere else M6 holds only the supply straps, which are the
+# slice's M6 pins, so that the top routes across the slice on M6 as well as
+# M7. With no horizontal layer over the slices the top's 12 um channels could
+# not carry its wiring; with M6 free over them its global route's overflow
+# fell from 141,489 to 14,337 (run bht_top_6_grt). A slice with no M6 at all
+# overflowed around its SRAM block (967 after ten iterations, run
+# bht_slice_9_route). The kit's own global-route adjustment holds on every
+# signal layer. Detailed routing starts only from a global route whose setup
+# WNS at SS lies above the floor, in ps.
 set signal_layers M2-M6
 set clock_layers M4-M6
+set free_layer M6
+set free_layer_margin 1.08
 set route_adjustment 0.25
 set route_setup_floor -30
 
 proc set_level_layers {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The box over the SRAM block, out to the far edge, in um, where the slice's
+# own wires may use the free layer.
+proc free_layer_box {block} {
+    global free_layer_margin
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x0 {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x0 eq {}} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        } else {
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+    }
+    if {$x0 eq {}} {
+        utl::error FLW 1106 "no SRAM in the slice"
+    }
+    set die [$block getDieArea]
+    set margin [expr {$free_layer_margin * $dbu}]
+    return [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / double($dbu)}] \
+        [expr {($x1 + $margin) / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+}
+
+# Routing obstructions on the free layer everywhere but that box: the die
+# south of it, and west and east of it.
+proc obstruct_free_layer {block} {
+    global free_layer
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $free_layer]
+    lassign [free_layer_box $block] x0 y0 x1 y1
+    set die [$block getDieArea]
+    set boxes [list [list [$die xMin] [$die yMin] [$die xMax] [expr {int($y0 * $dbu)}]] \
+        [list [$die xMin] [expr {int($y0 * $dbu)}] [expr {int($x0 * $dbu)}] [$die yMax]] \
+        [list [expr {int($x1 * $dbu)}] [expr {int($y0 * $dbu)}] [$die xMax] [$die yMax]]]
+    foreach box $boxes {
+        odb::dbObstruction_create $block $layer {*}$box
+    }
+    utl::info FLW 1107 [format "%s obstructed for the slice's wires outside %.2f %.2f %.2f %.2f um" \
+        $free_layer $x0 $y0 $x1 $y1]
 }
 
 # SCAN

@@ -45,7 +45,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth
 # SLICE VIEWS
 # The abstract keeps the slice's M6 supply pins. Its Liberty views, one per
 # corner, come from the slice's own rule.
-$(SLICE_VIEWS)/bht_slice.lef: $(SLICE_ODB) flow/bht_top/slice_views.tcl
+$(SLICE_VIEWS)/bht_slice.lef: $(SLICE_ODB) flow/bht_top/slice_views.tcl flow/bht_slice/setup.tcl
 	@mkdir -p $(SLICE)/logs
 	SLICE_ODB=$(SLICE_ODB) SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD) flow/bht_top/slice_views.tcl \
 		> $(SLICE)/logs/views_lef.log 2>&1 || { tail -20 $(SLICE)/logs/views_lef.log; exit 1; }

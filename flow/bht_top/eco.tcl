@@ -61,9 +61,8 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
             odb::dbWire_destroy $wire
         }
     }
-    lassign [split $signal_layers -] bottom_layer top_layer
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $reports_dir/5_2_eco_drc.rpt -verbose 1
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    detailed_route -output_drc $reports_dir/5_2_eco_drc.rpt -verbose 1
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

@@ -191,33 +191,69 @@ proc add_region {name box registers} {
         $name [llength $registers] $members $cell_area $box_area [expr {100 * $cell_area / $box_area}]]
 }
 
-set stage_half 12.0
-set centre_half 44.0
+# Each slice's accept and retry counters and its event registers sit in its
+# column's stretch of the spine, beside the registers that read its status
+# pins, and only the register read-back and the events of the three counters
+# shared by all slices run to the centre. Fenced together in the centre, the
+# counters of all eight slices made the spine's densest cut (about 950 nets
+# against about 520 tracks, run bht_top_6_grt).
+proc counter_patterns {slices} {
+    set patterns {}
+    foreach slice $slices {
+        for {set bit [expr {16 * $slice}]} {$bit < 16 * $slice + 16} {incr bit} {
+            lappend patterns [format {accept_count\\\[%d\\\]_reg} $bit] [format {retry_count\\\[%d\\\]_reg} $bit]
+        }
+        lappend patterns [format {u_counters.*_event\\\[%d\\\]_reg} $slice]
+    }
+    return $patterns
+}
+
+set stage_half 14.0
+set centre_half 30.0
 for {set column 0} {$column < $columns} {incr column} {
     set x [lindex $column_centres $column]
     set pair [list u_slice_[expr {2 * $column}] u_slice_[expr {2 * $column + 1}]]
     add_region column_$column [list [expr {$x - $stage_half}] $spine_low [expr {$x + $stage_half}] $spine_high] \
-        [concat [registers_named [list u_column_$column.*]] [registers_at_slices $pair]]
+        [concat [registers_named [list u_column_$column.*]] [registers_at_slices $pair] \
+             [registers_named [counter_patterns [list [expr {2 * $column}] [expr {2 * $column + 1}]]]]]
 }
 add_region centre [list [expr {$die_centre - $centre_half}] $spine_low [expr {$die_centre + $centre_half}] $spine_high] \
     [registers_named {u_axi_regs.* u_tap.* u_mbist.* u_clock_div.* u_core_reset_sync.* u_axi_reset_sync.* u_counters.*
         axi_* jtag_* bist_* starve_threshold* counted_busy* *_count* clear_reg}]
 
-# Each row's chain runs east in its edge channel from the end of the response
-# egress; chain_data holds the north row's stages below bit 384.
-set response_reach 100.0
-set north_chain [registers_named {u_mem_stage_0_* mem_req0_*}]
-set south_chain [registers_named {u_mem_stage_1_* mem_req1_*}]
+# Each row's chain runs east in its edge channel from column 1 to the pins.
+# Its first stage stands upright in the channel east of column 0, since the
+# west end of each edge channel carries the response egress: with both there,
+# the edge channels' cut between x = 75 and 140 um reached about 900 nets
+# against about 520 tracks, next to slice 0's SRAM block, where the top has
+# no M6. With M6 over the slices, a global route of this placement left
+# 15,263 of overflow, and one of the stage beside the egress 29,621 (run
+# bht_top_6_grt). chain_data bit b is the output of row b / 384, column
+# (b / 96) % 4.
+set chain_start [slice_edge u_slice_2 xMin]
+set first_stage_low [slice_edge u_slice_0 xMax]
+set north_chain [registers_named {u_mem_stage_0_[123].* mem_req0_*}]
+set south_chain [registers_named {u_mem_stage_1_[123].* mem_req1_*}]
+set north_first [registers_named {u_mem_stage_0_0.*}]
+set south_first [registers_named {u_mem_stage_1_0.*}]
 foreach inst [registers_named {chain_data*}] {
     regexp {^chain_data\\?\[(\d+)} [$inst getName] -> bit
+    set first [expr {($bit / 96) % 4 == 0}]
     if {$bit < 384} {
-        lappend north_chain $inst
+        if {$first} { lappend north_first $inst } else { lappend north_chain $inst }
     } else {
-        lappend south_chain $inst
+        if {$first} { lappend south_first $inst } else { lappend south_chain $inst }
     }
 }
-add_region memory_north [list $response_reach $north_low $east_low $die_height] $north_chain
-add_region memory_south [list $response_reach 0 $east_low $south_high] $south_chain
+# The stretch of that channel next to the spine stays free for the ingress,
+# which has too little spine of its own at the west end: with the whole
+# channel fenced, global placement did not converge.
+set ingress_reach 24.0
+add_region memory_north_first [list $first_stage_low [expr {$spine_high + $ingress_reach}] $chain_start $die_height] \
+    $north_first
+add_region memory_south_first [list $first_stage_low 0 $chain_start [expr {$spine_low - $ingress_reach}]] $south_first
+add_region memory_north [list $chain_start $north_low $east_low $die_height] $north_chain
+add_region memory_south [list $chain_start 0 $east_low $south_high] $south_chain
 add_region deallocation [list $east_low 0 $die_width $die_height] [registers_named {u_dealloc_ingress.* dealloc_*}]
 
 # Each row's response and grant lanes end in the response egress at the west
@@ -249,9 +285,9 @@ dict lappend response_ports north {mesh_rsp0_*} {u_rsp_egress.credit_count\\\[[0
 dict lappend response_ports south {mesh_rsp1_*} {u_rsp_egress.credit_count\\\[[5-9]\\\]_reg} \
     {u_rsp_egress.credit_in\\\[1\\\]_reg}
 
-add_region response_north_lanes [list $west_high $north_low $response_reach $die_height] \
+add_region response_north_lanes [list $west_high $north_low $first_stage_low $die_height] \
     [registers_named [dict get $response_lanes north]]
-add_region response_south_lanes [list $west_high 0 $response_reach $south_high] \
+add_region response_south_lanes [list $west_high 0 $first_stage_low $south_high] \
     [registers_named [dict get $response_lanes south]]
 add_region response_north_ports [list 0 $spine_high $west_high $die_height] \
     [registers_named [dict get $response_ports north]]

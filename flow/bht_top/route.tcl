@@ -10,9 +10,8 @@ file mkdir $reports_dir
 
 # DETAILED ROUTE
 # Signals and clocks stay on M2 to M7, below the straps of M8 and M9.
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $reports_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # FILL
 # Every gap in every channel row is filled, taps kept, so that the wells and

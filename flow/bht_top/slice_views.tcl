@@ -1,9 +1,102 @@
 # ABSTRACT
 # The LEF keeps the slice's M6 supply pins, which the top's M7 straps join.
+# The slice's own signals and clocks use M6 only over its SRAM block (see
+# "ROUTING" in flow/bht_slice/setup.tcl), so the LEF obstructs M6 there alone
+# and the top routes across the rest of the slice on M6 between the straps.
+# A signal or clock wire or via of the slice on M6 outside that box stops
+# this script, since the top would then route over it.
 source flow/lib/setup.tcl
+source flow/bht_slice/setup.tcl
 set_thread_count 4
 
 set views_dir $::env(SLICE_VIEWS)
 file mkdir $views_dir
 read_db $::env(SLICE_ODB)
-write_abstract_lef -bloat_occupied_layers $views_dir/bht_slice.lef
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# The database's own DEF, in a scratch file, gives every routed shape by layer.
+set dbu [$tech getDbUnitsPerMicron]
+lassign [free_layer_box $block] x0 y0 x1 y1
+set box_x0 [expr {int(round($x0 * $dbu))}]
+set box_y0 [expr {int(round($y0 * $dbu))}]
+set box_x1 [expr {int(round($x1 * $dbu))}]
+set box_y1 [expr {int(round($y1 * $dbu))}]
+set def_file $views_dir/bht_slice_check.def
+write_def $def_file
+set free_vias {}
+foreach via [$tech getVias] {
+    if {[[$via getTopLayer] getName] eq $free_layer || [[$via getBottomLayer] getName] eq $free_layer} {
+        lappend free_vias [$via getName]
+    }
+}
+set shapes 0
+set in_nets 0
+set def [open $def_file]
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+        continue
+    }
+    if {[regexp {^END NETS} $line]} {
+        break
+    }
+    if {!$in_nets} continue
+    # A route statement names its layer and then points, a via at the last
+    # point; a point repeats a coordinate with '*'.
+    if {![regexp {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)\s+(.*)$} $line -> layer rest]} continue
+    set on_free [expr {$layer eq $free_layer}]
+    set via {}
+    foreach token $rest {
+        if {$token in $free_vias} {
+            set via $token
+        }
+    }
+    if {!$on_free && $via eq {}} continue
+    set points {}
+    set x {}
+    set y {}
+    foreach {all px py} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest] {
+        if {$px ne "*"} { set x $px }
+        if {$py ne "*"} { set y $py }
+        lappend points [list $x $y]
+    }
+    # A wire on the free layer counts at every point, a via to it at its own.
+    if {!$on_free} {
+        set points [lrange $points end end]
+    }
+    foreach point $points {
+        lassign $point x y
+        if {$x < $box_x0 || $x > $box_x1 || $y < $box_y0 || $y > $box_y1} {
+            incr shapes
+            break
+        }
+    }
+}
+close $def
+file delete $def_file
+if {!$in_nets} {
+    utl::error FLW 1101 "the slice's DEF has no NETS section"
+}
+if {$shapes} {
+    utl::error FLW 1102 "$shapes signal or clock wires or vias of the slice lie on $free_layer outside $x0 $y0 $x1 $y1 um, where the top routes"
+}
+utl::info FLW 1103 "no signal or clock wire or via of the slice on $free_layer outside $x0 $y0 $x1 $y1 um"
+
+# The abstract obstructs every layer that the slice uses, and then its
+# obstruction on the free layer shrinks to the box over the SRAM block.
+set lef_file $views_dir/bht_slice.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+set lef [open $lef_file]
+set text [read $lef]
+close $lef
+set pattern "\n    LAYER $free_layer ;\n( +RECT\[^\n\]*\n)+"
+set replacement [format "\n    LAYER %s ;\n     RECT  %.3f %.3f %.3f %.3f ;\n" $free_layer $x0 $y0 $x1 $y1]
+set removed [regsub -all $pattern $text $replacement text]
+if {$removed != 1} {
+    utl::error FLW 1104 "expected one $free_layer obstruction in the abstract, found $removed"
+}
+set lef [open $lef_file w]
+puts -nonewline $lef $text
+close $lef
+utl::info FLW 1105 "abstract written with $free_layer obstructed over the SRAM block alone"
