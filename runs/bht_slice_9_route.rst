@@ -51,7 +51,7 @@ the slice's routed wires from its DEF and stops if any signal or clock wire or v
 on M6 outside that box. On the routed database of run ``bht_slice_8_signoff`` it
 stopped as it should::
 
-    [ERROR FLW-1102] 1662 signal or clock wires or vias of the slice lie on M6 outside
+    [ERROR FLW-1102] 1653 signal or clock wires or vias of the slice lie on M6 outside
     42.282 39.432 83.282 83.7 um, where the top routes
 
 It then writes the abstract with M6 obstructed over that box alone. A global route of the

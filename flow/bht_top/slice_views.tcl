@@ -53,6 +53,12 @@ while {[gets $def line] >= 0} {
         }
     }
     if {!$on_free && $via eq {}} continue
+    # A patch, RECT ( dx0 dy0 dx1 dy1 ), counts from the point before it.
+    set patch {}
+    if {[regexp {RECT\s*\(\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*\)} $rest -> dx0 dy0 dx1 dy1]} {
+        set patch [list $dx0 $dy0 $dx1 $dy1]
+        regsub {RECT\s*\([^)]*\)} $rest {} rest
+    }
     set points {}
     set x {}
     set y {}
@@ -60,6 +66,11 @@ while {[gets $def line] >= 0} {
         if {$px ne "*"} { set x $px }
         if {$py ne "*"} { set y $py }
         lappend points [list $x $y]
+    }
+    if {[llength $patch] && [llength $points]} {
+        lassign [lindex $points end] x y
+        lassign $patch dx0 dy0 dx1 dy1
+        lappend points [list [expr {$x + $dx0}] [expr {$y + $dy0}]] [list [expr {$x + $dx1}] [expr {$y + $dy1}]]
     }
     # A wire on the free layer counts at every point, a via to it at its own.
     if {!$on_free} {
@@ -85,6 +96,12 @@ utl::info FLW 1103 "no signal or clock wire or via of the slice on $free_layer o
 
 # The abstract obstructs every layer that the slice uses, and then its
 # obstruction on the free layer shrinks to the box over the SRAM block.
+# The floorplan's M6 obstructions span the die, and would widen every layer's
+# obstruction to it; they go from this session alone before the abstract is
+# written, so that the obstructions follow the slice's own shapes.
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
 set lef_file $views_dir/bht_slice.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 set lef [open $lef_file]
