@@ -61,3 +61,32 @@ a round (run ``bht_top_6_grt``).
 The detailed router of this OpenROAD no longer takes ``-bottom_routing_layer`` and
 ``-top_routing_layer`` (DRT-0509); it follows ``set_routing_layers``, which both levels'
 route and ECO stages now set.
+
+Result
+------
+
+Run ``bht_slice_10_signoff`` is the whole sign-off run of that build (commit
+``9e63210``, ``signoff run signoff/bht_slice.toml -j 4 --record``)::
+
+    SIGNOFF PASS bht_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+    goals, faults, record
+
+============================== ======================== ========================
+figure                         ``bht_slice_8_signoff``  ``bht_slice_10_signoff``
+============================== ======================== ========================
+setup slack, worst mode, SS    +10.6 ps                 +3.5 ps
+hold slack, worst mode, FF     +4.1 ps                  +3.4 ps
+clock slew at TT               57.96 ps                 58.52 ps
+routed cells                   25,335                   25,476
+utilization                    53.1%                    53.2%
+routed signal wire             168,727 um               170,347 um
+of it on M6                    (whole slice)            8,813 um, over the SRAMs
+power                          16.28 mW                 16.30 mW
+IR drop                        0.30%                    0.30%
+scan wiring (own check)        10.17%                   10.05%
+============================== ======================== ========================
+
+The routed slice missed setup by 4.1 ps on one endpoint before the ECO stage, which
+repaired it and routed the slice again (0 violations). ``make scan-shift-slice`` passes
+all eight chains of 599 flops on the new final netlist, and the SLVT share is 0.5%.
+``runs/signoff.csv`` holds the run's figures.

@@ -15,3 +15,5 @@ bht_top_4_place,64255dc+changes,bht_top,3_place,-6.3,-25.0,12.6,,,,84.0,"first o
 bht_slice_8_signoff,64255dc,bht_slice,6_final,10.6,0.0,4.1,0,0,3885.4,53.1,"SIGNOFF PASS, 27 checks; lockup latches clocked by own BUFx8; worst clock slew 57.96 ps at TT; 16.28 mW; IR 0.30%; scan wiring 10.17% (own check, fails)"
 bht_top_5_cts,b6ace35,bht_top,4_cts,-13.2,-35.0,7.7,245345,,,84.8,"clock tree: 1353 gate clones, edge roots, hold at FF alone; mean clk insertion 595.9 ps at SS; global route stopped in overflow iteration 15 of 50; a global route with congestion allowed left 245345 overflow; 53849 cells"
 bht_top_6_grt,55192ba+changes,bht_top,4_cts,-33.8,-106.4,7.5,163222,,,,"M7 had no capacity over the slices with M2 to M7 as the router's range; with M8 in range at zero capacity the overflow of bht_top_5_cts's database fell from 245345 to 163222 (five iterations a round); three fence changes left 135537 to 141403 with no iterations (139439 before) and were not kept; trunk step 120 um: mean clk insertion 547.2 ps at SS on the first of them; WNS, TNS and hold are of that trial"
+bht_slice_9_route,d9fee43~1+changes,bht_slice,5_1_grt,,,,967,,,,"signals and clocks on M2 to M5 only: the global route did not converge around the SRAM block (967 overflow after ten iterations a round with congestion allowed; 324 at an adjustment of 0.15); stopped"
+bht_slice_10_signoff,9e63210,bht_slice,6_final,3.5,0.0,3.4,0,0,3901.1,53.2,"SIGNOFF PASS, 27 checks; the slice's own M6 wires only over the SRAM block (8813 um of M6); routed setup -4.1 ps repaired by the ECO stage; clock slew 58.52 ps at TT; 16.30 mW; IR 0.30%; scan wiring 10.05% (own check, fails); 25476 cells"

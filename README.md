@@ -16,17 +16,19 @@ The design has two levels: `bht_slice`, hardened once and placed eight times, an
 
 ![routed bht_slice](runs/bht_slice_route.png)
 
-The routed slice of run `bht_slice_8_signoff`: the four SRAMs stand at the far (north)
-edge in back-to-back pairs, and the spine edge with its pins is to the south. The placed
+The routed slice of run `bht_slice_10_signoff`: the four SRAMs stand at the far (north)
+edge in back-to-back pairs, and the spine edge with its pins is to the south. The slice's
+own M6 wires stay over the SRAM block; the rest of its M6 is left to the top. The placed
 top of run `bht_top_4_place` is in `runs/bht_top_place.png`.
 
-**The design is not signed off.** `bht_slice` passes its whole sign-off run
-(`SIGNOFF PASS bht_slice: 27 passed`, run `bht_slice_8_signoff`, commit `64255dc`), but
-its scan wiring misses the specification's share. `bht_top` is placed on the routed
-slice's views at the real clock and has its clock tree (run `bht_top_5_cts`), but its
-global route overflows at the west end of the die, so the top has no detailed route, GDS
-or whole sign-off run yet. Every item that is not met stands in `signoff/pending` and in
-the table below.
+**The design is not signed off.** `bht_slice` was hardened again in this revision so that
+the top can route across it: its own wires use M6 only over its SRAM block, and the rest
+of its M6 holds only its supply straps (run `bht_slice_10_route`; see the plan, section
+"Routing tracks"). Its whole sign-off run on this build is listed in the table below. Its
+scan wiring misses the specification's share. `bht_top` is placed on the slice's views
+and has its clock tree, but its global route still overflows, so the top has no detailed
+route, GDS or whole sign-off run yet. Every item that is not met stands in
+`signoff/pending` and in the table below.
 
 The RTL is frozen at the content of commit `08182fa`, declared at commit `64f55bb` once
 coverage had joined CI (see the plan, section "RTL freeze"). An RTL change now needs a reason from a report, a
@@ -39,31 +41,31 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| workload throughput | at least 1,950 requests per 1,000 cycles | 2,000 | `bht_slice_8_signoff` bench, `794b282` |
+| workload throughput | at least 1,950 requests per 1,000 cycles | 2,000 | `bht_slice_10_signoff` bench, `9e63210` |
 | one slice under both ports (hotspot) | at least 990 decisions per 1,000 cycles | 1,000 | same |
 | latency without contention | at most 10 cycles | 8 | same |
 | throughput at 24 and 48 entries | at least 1,950 | 1,994 (8 retries) and 2,000 | `throughput_entries`, `dde71b9` |
-| bench on the RTL and netlists | every run passes | 12 of 12; gate-level on the synthesized and final slice netlists | `bht_slice_8_signoff`, `794b282` |
+| bench on the RTL and netlists | every run passes | 12 of 12; gate-level on the synthesized and final slice netlists | `bht_slice_10_signoff`, `9e63210` |
 | coverage | 90% of lines and branches | top 99.3% and 98.9%, slice 97.9% and 96.5% | sign-off coverage check, `794b282` |
 | mutants, `bht_top` | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | sign-off mutant check, `794b282` |
-| mutants, `bht_slice` | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `bht_slice_8_signoff`, `794b282` |
+| mutants, `bht_slice` | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | `bht_slice_10_signoff`, `9e63210` |
 | protocol models | every property | pass: 1,149,830 and 493,550 states | `make model`, `791a689` |
 | control outputs after reset (Icarus) | none unknown | 14 of 14 known | `four_state_sim.sh`, `5153bc8` |
-| slice size | about 22,000 placed cells | 22,437 placed, 25,335 routed | `bht_slice_8_signoff`, `64255dc` |
-| top's own size | about 15,000 cells | 44,272 synthesized, 47,674 placed | `bht_top_4_place`, `64f55bb` |
-| core clock, slice, routed | 1.111 ns at every corner | setup +10.6 ps, hold +4.1 ps, every mode | `bht_slice_8_signoff`, `64255dc` |
-| core clock, top, placed | -56 ps (5%) at placement | -6.3 ps setup, +12.6 ps hold | `bht_top_4_place`, `64f55bb` |
-| clock slew at the slice's registers | at most 60 ps at TT | 57.96 ps | `bht_slice_8_signoff`, `64255dc` |
-| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 200 ps mean at SS; top tree 595.9 ps mean at SS (`axi_clk` 481.6 ps), latest not measured without derates; flat skew 139.8 ps at SS without the top's wire parasitics, so not final | `bht_slice_8_signoff`; `bht_top_5_cts`, `b6ace35` |
-| SLVT share | at most 32% per level | slice 0.6%, top 3.5% placed | same runs |
-| partition utilization | 53% | 53.1% routed | `bht_slice_8_signoff` |
-| top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place` |
-| static IR drop, slice | 0.4% at the analysed load | 0.30% | `bht_slice_8_signoff` |
-| static IR drop, top | 2.0% at the analysed load | estimate 2.23% and 2.10% on the placed top | `bht_top_4_place`, estimate |
-| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_8_signoff`, `make scan-shift-top` on `bht_top_4_place` with it, `45fc145` |
-| scan wiring | at most 4% of routed signal wiring | slice 10.17%; top not routed (global route overflows) | `bht_slice_8_signoff`; `bht_top_5_cts` |
-| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_8_signoff` under the placed top of `bht_top_4_place` | `make bist-final`, `45fc145` |
-| sign-off | SIGNOFF PASS at both levels | slice PASS; top not run beyond the early checks | `bht_slice_8_signoff`, `64255dc` |
+| slice size | about 22,000 placed cells | 22,971 synthesized, 25,476 routed | `bht_slice_10_signoff`, `9e63210` |
+| top's own size | about 15,000 cells | 44,272 synthesized, 47,403 placed | `bht_top_7_grt`, `9e63210` |
+| core clock, slice, routed | 1.111 ns at every corner | setup +3.5 ps, hold +3.4 ps, every mode | `bht_slice_10_signoff`, `9e63210` |
+| core clock, top, placed | -56 ps (5%) at placement | -7.2 ps setup at placement; after the tree -33.8 ps setup, +7.5 ps hold at FF | `bht_top_7_grt`, `9e63210` |
+| clock slew at the slice's registers | at most 60 ps at TT | 58.52 ps | `bht_slice_10_signoff`, `9e63210` |
+| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 190 ps mean at SS; top tree 547.2 ps mean at SS (`axi_clk` 452.9 ps), latest register 631.6 ps with the 5% late derate; flat skew 139.8 ps at SS on the earlier tree without the top's wire parasitics, so not final | `bht_slice_10_signoff`; `bht_top_7_grt`, `9e63210`; skew `bht_top_5_cts` |
+| SLVT share | at most 32% per level | slice 0.5%, top 3.5% placed | `bht_slice_10_signoff`; `bht_top_4_place` |
+| partition utilization | 53% | 53.2% routed | `bht_slice_10_signoff` |
+| top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place`; the same floorplan since |
+| static IR drop, slice | 0.4% at the analysed load | 0.30% | `bht_slice_10_signoff` |
+| static IR drop, top | 2.0% at the analysed load | estimate 2.34% (VDD) and 2.01% (VSS) on the placed top, worst under the clock taps' root buffers | `bht_top_7_grt`, estimate |
+| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_10_signoff`, `make scan-shift-top` on the clock-stage netlist of `bht_top_7_grt` with it, `9e63210` |
+| scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_7_grt` |
+| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_7_grt` | `make bist-final`, `9e63210` |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_10_signoff`, `9e63210` |
 | top global route | no overflow | 245,345 overflow, mostly at the west end (ingress and response egress) and the spine centre | `bht_top_5_cts`, `b6ace35` |
 
 ## Building
