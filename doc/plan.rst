@@ -562,13 +562,15 @@ x = 75 and 140 um, where the egress's lane buffers meet the first memory stages,
 the spine's centre (run ``bht_top_6_grt``). No arrangement of fences inside the channels
 brought the overflow below 135,000.
 
-The top therefore also routes across the slices. A slice routes its signals and clocks
-on M2 to M5 only, so that its M6 holds nothing but its supply straps, which are its M6
-pins. The top then has M6 (east and west, between those straps, about 80% of its tracks)
-and M7 (north and south) over every slice. On the placement of run ``bht_top_6_grt`` this
-took the global route's overflow from 141,489 to 14,337. The slice's abstract shows no M6
-obstruction, and the script that writes it stops if any signal or clock wire of the slice
-lies on M6.
+The top therefore also routes across the slices. A slice's own signals and clocks use M6
+only over its SRAM block (x = 42.28 to 83.28 um, from y = 39.43 um to the far edge),
+where the SRAMs obstruct M1 to M4 and nothing else could run east and west; elsewhere its
+M6 holds nothing but its supply straps, which are its M6 pins. The top then has M6 (east
+and west, between those straps, about 80% of its tracks) over the rest of every slice,
+and M7 (north and south) over all of it. On the placement of run ``bht_top_6_grt`` this
+took the global route's overflow from 141,489 to 15,263 (14,337 with all of M6 free). The
+slice's abstract obstructs M6 over the SRAM block alone, and the script that writes it
+stops if any signal or clock wire of the slice lies on M6 outside that box.
 
 Clock tree
 ----------
@@ -601,10 +603,11 @@ in the centre, and its crossings are bounded rather than balanced.
 Power
 -----
 
-A slice routes its signals on M2 to M5 and its power on M1 to M6. It has the M1 and M2
-rails of its rows, M5 straps (0.12 um wide at a 2.16 um pitch) that also pick up the
-SRAMs' M4 supply pins, and M6 straps (0.288 um at 4.32 um) over its whole area, which
-are its supply pins and the only shapes on its M6. The top routes
+A slice routes on M1 to M6, its signals on M6 only over its SRAM block (see "Routing
+tracks"). It has the M1 and M2 rails of its rows, M5 straps (0.12 um wide at a 2.16 um
+pitch) that also pick up the SRAMs' M4 supply pins, and M6 straps (0.288 um at 4.32 um)
+over its whole area, which are its supply pins and, outside the SRAM block, the only
+shapes on its M6. The top routes
 signals on M2 to M7 and places M7 straps (0.544 um, a VDD and VSS pair every 5.4 um)
 over the whole die, joined to the slices' M6 pins. The channel rows' M1 and M2 rails
 join the M7 straps through via stacks, so that no M4 to M6 track in a channel is given to

@@ -158,3 +158,10 @@ What failed or went unchecked
   and count a net that joins several channels apart.
 - The 0.25 adjustment and the 520-track estimate were not checked against a detailed
   route.
+
+Since
+-----
+
+The second remedy was taken: the slice now leaves M6 to the top outside its SRAM block
+(runs ``bht_slice_9_route`` and ``bht_slice_10_signoff``), and the top's global route on
+that abstract is recorded in ``runs/bht_top_7_grt.rst``.

@@ -17,3 +17,4 @@ bht_top_5_cts,b6ace35,bht_top,4_cts,-13.2,-35.0,7.7,245345,,,84.8,"clock tree: 1
 bht_top_6_grt,55192ba+changes,bht_top,4_cts,-33.8,-106.4,7.5,163222,,,,"M7 had no capacity over the slices with M2 to M7 as the router's range; with M8 in range at zero capacity the overflow of bht_top_5_cts's database fell from 245345 to 163222 (five iterations a round); three fence changes left 135537 to 141403 with no iterations (139439 before) and were not kept; trunk step 120 um: mean clk insertion 547.2 ps at SS on the first of them; WNS, TNS and hold are of that trial"
 bht_slice_9_route,d9fee43~1+changes,bht_slice,5_1_grt,,,,967,,,,"signals and clocks on M2 to M5 only: the global route did not converge around the SRAM block (967 overflow after ten iterations a round with congestion allowed; 324 at an adjustment of 0.15); stopped"
 bht_slice_10_signoff,9e63210,bht_slice,6_final,3.5,0.0,3.4,0,0,3901.1,53.2,"SIGNOFF PASS, 27 checks; the slice's own M6 wires only over the SRAM block (8813 um of M6); routed setup -4.1 ps repaired by the ECO stage; clock slew 58.52 ps at TT; 16.30 mW; IR 0.30%; scan wiring 10.05% (own check, fails); 25476 cells"
+bht_top_7_grt,9e63210,bht_top,4_cts,-33.8,-106.4,7.5,15263,,,84.0,"slice abstract with M6 free outside the SRAM block (slice Liberty of bht_slice_8_signoff); 47403 placed cells; overflow after five iterations a round on the same placement before the tree (141403 with M6 obstructed); the flow's own global route stopped in iteration 18 of 50; mean clk insertion 547.2 ps at SS, latest 631.6 ps with derate; IR estimate 2.34% and 2.01%"

@@ -19,7 +19,7 @@ The design has two levels: `bht_slice`, hardened once and placed eight times, an
 The routed slice of run `bht_slice_10_signoff`: the four SRAMs stand at the far (north)
 edge in back-to-back pairs, and the spine edge with its pins is to the south. The slice's
 own M6 wires stay over the SRAM block; the rest of its M6 is left to the top. The placed
-top of run `bht_top_4_place` is in `runs/bht_top_place.png`.
+top of run `bht_top_7_grt` (placement density) is in `runs/bht_top_place.png`.
 
 **The design is not signed off.** `bht_slice` was hardened again in this revision so that
 the top can route across it: its own wires use M6 only over its SRAM block, and the rest
@@ -66,7 +66,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_7_grt` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_7_grt` | `make bist-final`, `9e63210` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_10_signoff`, `9e63210` |
-| top global route | no overflow | 245,345 overflow, mostly at the west end (ingress and response egress) and the spine centre | `bht_top_5_cts`, `b6ace35` |
+| top global route | no overflow | 15,263 overflow after five iterations a round (141,403 with M6 obstructed over the slices, 245,345 with M7 blocked over them too), left where the first memory stages meet the edge channels, at the spine's west end and at x = 325 to 425 um | `bht_top_7_grt`, `9e63210`; `bht_top_6_grt`; `bht_top_5_cts` |
 
 ## Building
 
