@@ -57,7 +57,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | core clock, top, placed | -56 ps (5%) at placement | -7.2 ps setup at placement; after the tree -33.8 ps setup, +7.5 ps hold at FF | `bht_top_7_grt`, `9e63210` |
 | clock slew at the slice's registers | at most 60 ps at TT | 58.52 ps | `bht_slice_10_signoff`, `9e63210` |
 | clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 190 ps mean at SS; top tree 547.2 ps mean at SS (`axi_clk` 452.9 ps), latest register 631.6 ps with the 5% late derate; flat skew 139.8 ps at SS on the earlier tree without the top's wire parasitics, so not final | `bht_slice_10_signoff`; `bht_top_7_grt`, `9e63210`; skew `bht_top_5_cts` |
-| SLVT share | at most 32% per level | slice 0.5%, top 3.5% placed | `bht_slice_10_signoff`; `bht_top_4_place` |
+| SLVT share | at most 32% per level | slice 0.5%, top 4.4% placed | `bht_slice_10_signoff`; `bht_top_7_grt` |
 | partition utilization | 53% | 53.2% routed | `bht_slice_10_signoff` |
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place`; the same floorplan since |
 | static IR drop, slice | 0.4% at the analysed load | 0.30% | `bht_slice_10_signoff` |
