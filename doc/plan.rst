@@ -568,7 +568,9 @@ where the SRAMs obstruct M1 to M4 and nothing else could run east and west; else
 M6 holds nothing but its supply straps, which are its M6 pins. The top then has M6 (east
 and west, between those straps, about 80% of its tracks) over the rest of every slice,
 and M7 (north and south) over all of it. On the placement of run ``bht_top_6_grt`` this
-took the global route's overflow from 141,489 to 15,263 (14,337 with all of M6 free). The
+left 15,263 of overflow after five iterations a round (14,337 with all of M6 free), where
+with M6 obstructed the same placement read 141,489 before any iteration, and where
+iterations had raised the older placement's overflow from 139,439 to 163,222. The
 slice's abstract obstructs M6 over the SRAM block alone, and the script that writes it
 stops if any signal or clock wire of the slice lies on M6 outside that box.
 

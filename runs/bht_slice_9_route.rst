@@ -12,9 +12,12 @@ The top's global route overflows because its only horizontal routing is in three
 channels (run ``bht_top_6_grt``). Over the slices it had M7 (vertical) but no horizontal
 layer: the slice's abstract obstructed M1 to M6. In a global route of the top's
 placement through a copy of the abstract without the M6 obstruction (the M6 supply pins
-kept), the overflow after five iterations a round fell from 141,489 (no iterations) and
-163,222 (on the older placement) to 14,337. The slice therefore gives M6 up to the top
-wherever it can.
+kept), the overflow after five iterations a round was 14,337. With the M6 obstruction
+the same placement read 141,489 before any iteration, and on the older placement five
+iterations a round had raised the overflow from 139,439 to 163,222, so iterations do not
+clear it there. (The comment in ``flow/bht_slice/setup.tcl`` gives the first two figures
+as a fall from one to the other.) The slice therefore gives M6 up to the top wherever it
+can.
 
 First attempt: no M6 for the slice
 ----------------------------------

@@ -48,7 +48,8 @@ iterations a round, left::
     M6             1016196        373611           36.77%             7 /  1 / 8703
     Total          5583229       1701419           30.47%            24 / 21 / 15263
 
-against 141,403 with the slice's M6 obstructed. Summed over 25 um tiles, what remains
+where with the slice's M6 obstructed the same placement read 141,403 before any
+iteration (on the older placement five iterations a round raised 139,439 to 163,222). Summed over 25 um tiles, what remains
 sits where the first memory stages leave the channel east of column 0 for the edge
 channels (about 2,450 in each of the two tiles at x = 125 um), at the spine's west end
 (802) and in the spine between x = 325 and 425 um, where the ingress had spread to the

@@ -66,7 +66,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_7_grt` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_7_grt` | `make bist-final`, `9e63210` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_10_signoff`, `9e63210` |
-| top global route | no overflow | 15,263 overflow after five iterations a round (141,403 with M6 obstructed over the slices, 245,345 with M7 blocked over them too), left where the first memory stages meet the edge channels, at the spine's west end and at x = 325 to 425 um | `bht_top_7_grt`, `9e63210`; `bht_top_6_grt`; `bht_top_5_cts` |
+| top global route | no overflow | 15,263 overflow after five iterations a round, where the same placement with M6 obstructed over the slices read 141,403 with no iterations (on the older placement iterations raised 139,439 to 163,222, and 245,345 with M7 blocked over the slices too), left where the first memory stages meet the edge channels, at the spine's west end and at x = 325 to 425 um | `bht_top_7_grt`, `9e63210`; `bht_top_6_grt`; `bht_top_5_cts` |
 
 ## Building
 
