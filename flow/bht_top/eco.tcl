@@ -1,5 +1,8 @@
 source flow/bht_top/setup.tcl
 
+# Global-route adjustment of M6 and M7, which carry no pins at the top.
+set upper_route_adjustment 0.10
+
 # Detailed routing is most of the top's run time, so this stage runs on
 # eight threads, pinned so that its result repeats.
 set_thread_count 8
@@ -44,6 +47,7 @@ utl::info FLW 901 [format "routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at 
 if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     remove_fillers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
     global_route
     global_route -start_incremental
     repair_design

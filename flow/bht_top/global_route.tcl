@@ -1,5 +1,8 @@
 source flow/bht_top/setup.tcl
 
+# Global-route adjustment of M6 and M7, which carry no pins at the top.
+set upper_route_adjustment 0.10
+
 # The port budgets count from the registers' mean clock arrival, so the
 # SDC is read once the wires have an estimate.
 load_top_stage 4_cts {SS FF}
@@ -18,7 +21,12 @@ set_false_path -hold -to [get_clocks axi_clk]
 # GLOBAL ROUTE
 # The router stops on any overflow, so a route that passes has none.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $reports_dir/5_1_grt_congestion.rpt -verbose
+# M6 and M7 hold no pins at the top, so the detailed router can use more of
+# their tracks than of M2 to M5. At 0.10 on them, five overflow iterations a
+# round left 9,358 of overflow on the top's placement of commit ea0cd66, against
+# 15,379 at 0.25 (runs/bht_top_8_grt.rst).
+set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
+global_route -congestion_report_file $reports_dir/5_1_grt_congestion.rpt -congestion_report_iter_step 5 -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -26,8 +26,13 @@ set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[span 1 [expr {$side
 
 # MESH STOP, WEST
 # Requests enter at the spine's west end, next to the ingress; responses
-# leave above and below them from the egress in the west channel.
-set request_margin 18.0
+# leave above and below them from the egress in the west channel. The
+# request pins reach 40 um past the spine on each side, beside the slices'
+# halves that have M6 free over them, so that their wires need not all turn
+# into the spine at the die's edge: with 18 um, a global route with five
+# overflow iterations a round left 9,358 of overflow, and 8,762 with 40 um
+# (runs/bht_top_8_grt.rst).
+set request_margin 40.0
 set_io_pin_constraint -pin_names [port_names mesh_req*] \
     -region left:[span [expr {$spine_low - $request_margin}] [expr {$spine_high + $request_margin}]]
 set_io_pin_constraint -pin_names [port_names mesh_rsp0_*] \
