@@ -19,7 +19,9 @@ The design has two levels: `bht_slice`, hardened once and placed eight times, an
 The routed slice of run `bht_slice_10_signoff`: the four SRAMs stand at the far (north)
 edge in back-to-back pairs, and the spine edge with its pins is to the south. The slice's
 own M6 wires stay over the SRAM block; the rest of its M6 is left to the top. The placed
-top of run `bht_top_7_grt` (placement density) is in `runs/bht_top_place.png`.
+top of run `bht_top_7_grt` (placement density) is in `runs/bht_top_place.png`, and where
+the global route of the top's placement of run `bht_top_8_grt` still overflows is in
+`runs/bht_top_grt_overflow.png` (red: a 2 um tile twelve or more tracks short).
 
 **The design is not signed off.** `bht_slice` was hardened again in this revision so that
 the top can route across it: its own wires use M6 only over its SRAM block, and the rest
@@ -52,21 +54,21 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | protocol models | every property | pass: 1,149,830 and 493,550 states | `make model`, `791a689` |
 | control outputs after reset (Icarus) | none unknown | 14 of 14 known | `four_state_sim.sh`, `5153bc8` |
 | slice size | about 22,000 placed cells | 22,971 synthesized, 25,476 routed | `bht_slice_10_signoff`, `9e63210` |
-| top's own size | about 15,000 cells | 44,272 synthesized, 47,403 placed | `bht_top_7_grt`, `9e63210` |
+| top's own size | about 15,000 cells | 44,272 synthesized, 47,303 placed | `bht_top_8_grt`, `e5b6f31` |
 | core clock, slice, routed | 1.111 ns at every corner | setup +3.5 ps, hold +3.4 ps, every mode | `bht_slice_10_signoff`, `9e63210` |
-| core clock, top, placed | -56 ps (5%) at placement | -7.2 ps setup at placement; after the tree -33.8 ps setup, +7.5 ps hold at FF | `bht_top_7_grt`, `9e63210` |
+| core clock, top, placed | -56 ps (5%) at placement | -4.9 ps setup at placement; after the tree -19.5 ps setup, +7.9 ps hold at FF | `bht_top_8_grt`, `e5b6f31` |
 | clock slew at the slice's registers | at most 60 ps at TT | 58.52 ps | `bht_slice_10_signoff`, `9e63210` |
-| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 190 ps mean at SS; top tree 547.2 ps mean at SS (`axi_clk` 452.9 ps), latest register 631.6 ps with the 5% late derate; flat skew 139.8 ps at SS on the earlier tree without the top's wire parasitics, so not final | `bht_slice_10_signoff`; `bht_top_7_grt`, `9e63210`; skew `bht_top_5_cts` |
-| SLVT share | at most 32% per level | slice 0.5%, top 4.4% placed | `bht_slice_10_signoff`; `bht_top_7_grt` |
+| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 190 ps mean at SS; top tree 548.1 ps mean at SS (`axi_clk` 449.8 ps), latest register 669.6 ps with the 5% late derate (631.6 ps in `bht_top_7_grt`); flat skew 139.8 ps at SS on an earlier tree without the top's wire parasitics, so not final | `bht_slice_10_signoff`; `bht_top_8_grt`, `e5b6f31`; skew `bht_top_5_cts` |
+| SLVT share | at most 32% per level | slice 0.5%, top 3.1% placed | `bht_slice_10_signoff`; `bht_top_8_grt` |
 | partition utilization | 53% | 53.2% routed | `bht_slice_10_signoff` |
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place`; the same floorplan since |
 | static IR drop, slice | 0.4% at the analysed load | 0.30% | `bht_slice_10_signoff` |
-| static IR drop, top | 2.0% at the analysed load | estimate 2.34% (VDD) and 2.01% (VSS) on the placed top, worst under the clock taps' root buffers | `bht_top_7_grt`, estimate |
-| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_10_signoff`, `make scan-shift-top` on the clock-stage netlist of `bht_top_7_grt` with it, `9e63210` |
-| scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_7_grt` |
-| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_7_grt` | `make bist-final`, `9e63210` |
+| static IR drop, top | 2.0% at the analysed load | estimate 2.26% (VDD) and 1.87% (VSS) on the placed top | `bht_top_8_grt`, estimate |
+| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_10_signoff`, `make scan-shift-top` on the clock-stage netlist of `bht_top_8_grt` with it, `e5b6f31` |
+| scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_8_grt` |
+| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_8_grt` | `make bist-final`, `e5b6f31` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_10_signoff`, `9e63210` |
-| top global route | no overflow | 15,263 overflow after five iterations a round, where the same placement with M6 obstructed over the slices read 141,403 with no iterations (on the older placement iterations raised 139,439 to 163,222, and 245,345 with M7 blocked over the slices too), left where the first memory stages meet the edge channels, at the spine's west end and at x = 325 to 425 um | `bht_top_7_grt`, `9e63210`; `bht_top_6_grt`; `bht_top_5_cts` |
+| top global route | no overflow | 8,762 overflow on the placement and 20,723 on the clock-stage database, after five iterations a round at an adjustment of 0.10 on M6 and M7 (9,358 on the previous placement, 15,379 there at 0.25); over half beside the first memory stages upright in the channel east of column 0, the rest beside the ingress upright east of column 2 and at the spine's west end; every fence that gave the ingress a place of its own made global placement diverge | `bht_top_8_grt`, `e5b6f31` |
 
 ## Building
 
