@@ -96,6 +96,8 @@ before any snapshot and stopped (GPL-0307 or GPL-0305):
   same error at 4,920 iterations; at a density of 0.75 and a stopping overflow of 0.2
   it stopped at 4,768 iterations but left the response egress spread out (-5.3 ns
   before repair), and was not routed;
+- the first stages beside slice 0's memory pins in the edge channels over column 0
+  (47%), with the egress lanes moved to the channels' west 65 um (59%): GPL-0305;
 - a smaller ``-max_phi_coef`` (1.02) stopped one placement at GPL-0307 and took the
   ingress fence on the spine to a snapshot at iteration 870 with 7.4 times the wire
   length; a stopping overflow of 0.25 left that fence at 0.30 after 5,000 iterations
