@@ -19,14 +19,19 @@ file mkdir $reports_dir
 set_false_path -hold -to [get_clocks axi_clk]
 
 # GLOBAL ROUTE
-# The router stops on any overflow, so a route that passes has none.
+# Rounds of five overflow iterations, after each of which the router drops
+# one clock net's wider rule, left less overflow than one run of fifty. The
+# route still overflows beside slices 0 and 1 (top_routing in
+# signoff/pending), so it goes on with what is left, and the detailed
+# route's DRC report shows what that costs.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # M6 and M7 hold no pins at the top, so the detailed router can use more of
 # their tracks than of M2 to M5. At 0.10 on them, five overflow iterations a
 # round left 9,358 of overflow on the top's placement of commit ea0cd66, against
 # 15,379 at 0.25 (runs/bht_top_8_grt.rst).
 set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
-global_route -congestion_report_file $reports_dir/5_1_grt_congestion.rpt -congestion_report_iter_step 5 -verbose
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $reports_dir/5_1_grt_congestion.rpt \
+    -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
