@@ -574,21 +574,27 @@ iterations had raised the older placement's overflow from 139,439 to 163,222. Th
 slice's abstract obstructs M6 over the SRAM block alone, and the script that writes it
 stops if any signal or clock wire of the slice lies on M6 outside that box.
 
-What remains is short of tracks where logic stands upright in a 10 um column channel:
-over a slice only M6 runs east and west, at 3 tracks a gcell against 19 to 24 in a
-channel, so every wire that leaves such a strip sideways competes for those few. Over
-half of the overflow sits beside the first memory stages, upright in the channel east
-of column 0 (about 924 nets of each half cross x = 125 um, some 280 of them into that
-stage), and most of the rest beside the ingress, which the placer puts upright east of
-column 2 because the spine's west end has no room for it at a density that global
-placement reaches: every fence that gave it its planned place (the spine over columns
-0 and 1, with or without its own logic, or the edge channels over column 1) made
-global placement diverge. With M6 and M7 at an adjustment of 0.10 (they carry no pins
-at the top) and the request pins 40 um past the spine, five overflow iterations a round
-leave 8,762 on the placement and 20,723 on the clock-stage database (run
-``bht_top_8_grt``). A trial abstract of the slice with its memory pins at the east end
-of the far edge and a third of its M6 straps left 7,149; that slice's one build lost
-setup on a lockup latch and was not kept.
+Most of what remained was an artifact of the global router. It halves a layer's
+capacity over any block that obstructs the layer below it, to leave room for wide vias
+down to the block's pins, so every slice cost M6 about five of its eight tracks a gcell
+(at an adjustment of 0.10) and each SRAM block cost M7 half of its own, although no top
+wire takes a via down to a slice. The top's floorplan therefore reads a copy of the
+slice abstract without its M5 and M6 obstructions and places the same rectangles as
+routing blockages over each slice, which both routers keep to; the abstract handed on
+is unchanged. On the clock-stage database of run ``bht_top_8_grt`` the overflow after
+five iterations a round fell from 20,723 to 2,284, and on its placement from 8,762 to
+814 (run ``bht_top_9_route``).
+
+What is left lies in the edge channels above the SRAM blocks of slices 0 and 1 (x = 52
+to 93 um) and along those blocks' east edges, where the top has no M6 over the slice:
+the response egress's lanes and their read logic fill that stretch of channel, and
+slice 0's memory requests and the lanes of slices 2, 4 and 6 pass through it. Fencing
+the lanes on either side of the blocks placed without divergence but routed worse
+(5,117 and 20,734 on the placement). The mesh request pins stand 40 um past the spine,
+and M6 and M7 have an adjustment of 0.10, since they carry no pins at the top. The
+ingress still places where the placer leaves it, upright east of column 2: every fence
+that gave it its planned place (the spine over columns 0 and 1, with or without its own
+logic, or the edge channels over column 1) made global placement diverge.
 
 Clock tree
 ----------

@@ -20,8 +20,9 @@ The routed slice of run `bht_slice_10_signoff`: the four SRAMs stand at the far 
 edge in back-to-back pairs, and the spine edge with its pins is to the south. The slice's
 own M6 wires stay over the SRAM block; the rest of its M6 is left to the top. The placed
 top of run `bht_top_7_grt` (placement density) is in `runs/bht_top_place.png`, and where
-the global route of the top's placement of run `bht_top_8_grt` still overflows is in
-`runs/bht_top_grt_overflow.png` (red: a 2 um tile twelve or more tracks short).
+the global route of the top of run `bht_top_9_route` still overflows is in
+`runs/bht_top_grt_overflow.png` (placement) and `runs/bht_top_grt_overflow_cts.png`
+(clock stage; red: a 2 um tile twelve or more tracks short).
 
 **The design is not signed off.** `bht_slice` was hardened again in this revision so that
 the top can route across it: its own wires use M6 only over its SRAM block, and the rest
@@ -68,7 +69,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_8_grt` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_8_grt` | `make bist-final`, `e5b6f31` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_10_signoff`, `9e63210` |
-| top global route | no overflow | 8,762 overflow on the placement and 20,723 on the clock-stage database, after five iterations a round at an adjustment of 0.10 on M6 and M7 (9,358 on the previous placement, 15,379 there at 0.25); over half beside the first memory stages upright in the channel east of column 0, the rest beside the ingress upright east of column 2 and at the spine's west end; every fence that gave the ingress a place of its own made global placement diverge | `bht_top_8_grt`, `e5b6f31` |
+| top global route | no overflow | 861 on the placement and 2,262 on the clock-stage database after five iterations a round, with the slice's M5 and M6 obstructions read as routing blockages (8,762 and 20,723 in `bht_top_8_grt`, where the router halved M6 over every slice); left at the corner of column 0's channel and the edge channels, above the SRAM blocks of slices 0 and 1 and at the spine's west end; setup -287.0 ps on global-route parasitics before repair; 3,264 hold buffers from clock spread inside units | `bht_top_9_route`, `329b23f` |
 
 ## Building
 
