@@ -124,11 +124,19 @@ unit                  registers clock arrival ps  hold buffers, ending   startin
 ``u_rsp_egress``      2,941     535.3 to 630.3    347                    339
 ===================== ========= ================= ====================== ============
 
+2,821 of the 3,264 end on a scan input, the next flop's ``SI`` in a chain (131 end on a
+data input and 308 on a gate), so the shift paths between neighbours in a chain take
+most of them; the flow's SDC leaves the scan enable free so that these paths are timed.
 312 of them stand in the north half's hot area, the channel east of column 0 and the
-edge channel from x = 95 um, with the egress's lanes and the first memory stage. A tree that balances each unit's
-registers would remove most of them, and with them part of the congestion; the trees
-below the register roots and the gate clones are built per root today and not balanced
-against each other.
+edge channel from x = 95 um, with the egress's lanes and the first memory stage.
+
+Why neighbours in a chain need so much hold padding was not settled: their clock
+arrivals at FF differ by 40 to 60 ps with the derates on both sides (13,112 hops), which
+the common clock path largely cancels. A trial with the
+tree builder's ``-balance_levels`` built the same tree (the same -403.3 ps before
+repair) and was stopped. A chain order that keeps neighbours on one clock leaf, or a
+tree that balances each unit's registers, may remove many of these buffers and part of
+the congestion with them.
 
 Detailed route trial
 --------------------
@@ -151,7 +159,8 @@ and at the spine's west end. The clock stage was not run on it.
 Next
 ----
 
-Balance the top's trees within each unit before anything else, since the hold buffers
-and the detours both come from it, then judge the route again at the clock stage; move
+Find why the chains' shift paths take 2,821 hold buffers and cut that number (chain
+order by clock leaf, or balanced trees per unit), then judge the route again at the
+clock stage; move
 the slice's memory pins east of its SRAM block with its next build; start detailed
 routing only once the clock-stage route has no overflow.

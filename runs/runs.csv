@@ -19,4 +19,4 @@ bht_slice_9_route,d9fee43~1+changes,bht_slice,5_1_grt,,,,967,,,,"signals and clo
 bht_slice_10_signoff,9e63210,bht_slice,6_final,3.5,0.0,3.4,0,0,3901.1,53.2,"SIGNOFF PASS, 27 checks; the slice's own M6 wires only over the SRAM block (8813 um of M6); routed setup -4.1 ps repaired by the ECO stage; clock slew 58.52 ps at TT; 16.30 mW; IR 0.30%; scan wiring 10.05% (own check, fails); 25476 cells"
 bht_top_7_grt,9e63210,bht_top,4_cts,-33.8,-106.4,7.5,15263,,,84.0,"slice abstract with M6 free outside the SRAM block (slice Liberty of bht_slice_8_signoff); 47403 placed cells; overflow after five iterations a round on the same placement before the tree (141403 with M6 obstructed); the flow's own global route stopped in iteration 18 of 50; mean clk insertion 547.2 ps at SS, latest 631.6 ps with derate; IR estimate 2.34% and 2.01%"
 bht_top_8_grt,e5b6f31,bht_top,4_cts,-19.5,-33.4,7.9,20723,,,84.8,"overflow of the clock-stage database after five iterations a round at 0.10 on M6 and M7 (8762 on its placement; 9358 and 15379 at 0.25 on the placement of ea0cd66); placed -4.9 ps setup, TNS -33.0 ps; 47303 placed and 53165 cells after the tree; mean clk insertion 548.1 ps at SS, latest 669.6 ps with derate; IR estimate 2.26% and 1.87%; fences giving the ingress its own place diverged in global placement"
-bht_top_9_route,329b23f,bht_top,5_1_grt,-287.0,-63389.2,-54.8,2262,,,84.8,"slice M5 and M6 obstructions as routing blockages over each slice, so the global router no longer halves M6 over the slices: 20723 to 2284 on the clock-stage database of bht_top_8_grt and 8762 to 814 on its placement; first route of the flow's stage 2262 (3205 after repair_design); slacks on global-route parasitics before repair; repair_timing stopped in its first pass after 45 minutes; 3264 hold buffers, most inside the ingress, memory stages and egress; detailed route trial of the unrepaired route: 99676 violations after iteration 0 (33 min, 24 GB), stopped"
+bht_top_9_route,329b23f,bht_top,5_1_grt,-287.0,-63389.2,-54.8,2262,,,84.8,"slice M5 and M6 obstructions as routing blockages over each slice, so the global router no longer halves M6 over the slices: 20723 to 2284 on the clock-stage database of bht_top_8_grt and 8762 to 814 on its placement; first route of the flow's stage 2262 (3205 after repair_design); slacks on global-route parasitics before repair; repair_timing stopped in its first pass after 45 minutes; 3264 hold buffers, 2821 of them on scan shift paths; detailed route trial of the unrepaired route: 99676 violations after iteration 0 (33 min, 24 GB), stopped"
