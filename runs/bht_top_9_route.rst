@@ -138,6 +138,27 @@ repair) and was stopped. A chain order that keeps neighbours on one clock leaf, 
 tree that balances each unit's registers, may remove many of these buffers and part of
 the congestion with them.
 
+Hold margin
+-----------
+
+The clock stage repaired hold at FF with a margin of 8 ps on top of the 8 ps of
+uncertainty; before that repair the worst hold slack was -175.2 ps but the TNS only
+-5.75 ns over 2,623 endpoints, so most endpoints were a few ps short and took one
+buffer each. The clock stage run again on the same placement with a margin of 2 ps
+(scratch folder, commit ``9b4b4cd`` with that one setting changed):
+
+============================================= =============== ===============
+figure                                        margin 8 ps     margin 2 ps
+============================================= =============== ===============
+hold buffers, both sessions                   3,264           1,302
+global route of the clock-stage database,     2,284           1,426
+five iterations a round
+============================================= =============== ===============
+
+The flow now uses 2 ps (``flow/bht_top/setup.tcl``); the ECO stage on the routed top
+repairs hold again on extracted parasitics. The clock-stage database in ``build/`` is
+still that of margin 8 ps.
+
 Detailed route trial
 --------------------
 
@@ -159,8 +180,8 @@ and at the spine's west end. The clock stage was not run on it.
 Next
 ----
 
-Find why the chains' shift paths take 2,821 hold buffers and cut that number (chain
-order by clock leaf, or balanced trees per unit), then judge the route again at the
-clock stage; move
+Find why the chains' shift paths still take most of the hold buffers and cut that
+number further (chain order by clock leaf, or balanced trees per unit), then judge the
+route again at the clock stage; move
 the slice's memory pins east of its SRAM block with its next build; start detailed
 routing only once the clock-stage route has no overflow.

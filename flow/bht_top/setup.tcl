@@ -70,10 +70,15 @@ set clock_gate_cluster_size 12
 set clock_gate_cluster_diameter 30
 
 # REPAIR
-# Hold is repaired at FF with this margin in ps. Slew is repaired to a
-# margin in percent until the top is extracted, because the scan enable's
-# nets to the gate clones read slower extracted than estimated in the slice.
-set hold_margin 8
+# Hold is repaired at FF with this margin in ps, on top of the 8 ps of
+# uncertainty. At 8 ps the clock stage put in 3,264 hold buffers, most of
+# them one a hop on the chains' shift paths, and the global route of that
+# database left 2,284 of overflow; at 2 ps it put in 1,302 and left 1,426
+# (runs/bht_top_9_route.rst). The routed top's ECO stage repairs what routing
+# moves. Slew is repaired to a margin in percent until the top is extracted,
+# because the scan enable's nets to the gate clones read slower extracted
+# than estimated in the slice.
+set hold_margin 2
 set slew_margin 25
 
 # ROUTING
