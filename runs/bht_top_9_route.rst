@@ -175,13 +175,16 @@ edge (x = 95.0 to 101.8 um, clear of the SRAM block; the slice itself not rebuil
 a placement with -3.0 ps setup, whose global route left 761 against 861 for the
 committed placement routed the same way (one round). Its map has no overflow above the
 SRAM blocks; what is left lies at the corner of column 0's channel and the edge channels
-and at the spine's west end. The clock stage was not run on it.
+and at the spine's west end. A slice built with its pins there
+(``runs/bht_slice_11_signoff.rst``, not signed off) gave 1,409 at placement and 2,469 at
+the clock stage with the 2 ps hold margin, against 861 and 1,426 on the signed-off
+slice's views, so the move was not kept.
 
 Next
 ----
 
 Find why the chains' shift paths still take most of the hold buffers and cut that
 number further (chain order by clock leaf, or balanced trees per unit), then judge the
-route again at the clock stage; move
-the slice's memory pins east of its SRAM block with its next build; start detailed
-routing only once the clock-stage route has no overflow.
+route again at the clock stage, where the corner of column 0's channel is the largest
+part left; make the global-route stage's repair fit in time; start detailed routing
+only once the clock-stage route has no overflow.
