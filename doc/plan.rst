@@ -590,7 +590,10 @@ to 93 um) and along those blocks' east edges, where the top has no M6 over the s
 the response egress's lanes and their read logic fill that stretch of channel, and
 slice 0's memory requests and the lanes of slices 2, 4 and 6 pass through it. Fencing
 the lanes on either side of the blocks placed without divergence but routed worse
-(5,117 and 20,734 on the placement). The mesh request pins stand 40 um past the spine,
+(5,117 and 20,734 on the placement). The clock stage's hold buffers add to it: with
+a hold margin of 8 ps it put in 3,264, most of them one a hop on the chains' shift
+paths, and with 2 ps, the flow's margin now, 1,302, which left 1,426 of overflow at the
+clock stage on the same placement. The mesh request pins stand 40 um past the spine,
 and M6 and M7 have an adjustment of 0.10, since they carry no pins at the top. The
 ingress still places where the placer leaves it, upright east of column 2: every fence
 that gave it its planned place (the spine over columns 0 and 1, with or without its own
