@@ -585,10 +585,10 @@ is unchanged. On the clock-stage database of run ``bht_top_8_grt`` the overflow 
 five iterations a round fell from 20,723 to 2,284, and on its placement from 8,762 to
 814 (run ``bht_top_9_route``).
 
-What is left lies in the edge channels above the SRAM blocks of slices 0 and 1 (x = 52
-to 93 um) and along those blocks' east edges, where the top has no M6 over the slice:
-the response egress's lanes and their read logic fill that stretch of channel, and
-slice 0's memory requests and the lanes of slices 2, 4 and 6 pass through it. Fencing
+What is left lies mostly beside the east edges of the SRAM blocks of slices 0 and 1
+(x = 90 to 110 um) and above them, where the top has no M6 over the slice, and at the
+corner of column 0's channel: the response egress's lanes and their read logic fill
+that stretch of channel, and slice 0's memory requests and the lanes of slices 2, 4 and 6 pass through it. Fencing
 the lanes on either side of the blocks placed without divergence but routed worse
 (5,117 and 20,734 on the placement). The clock stage's hold buffers add to it: with
 a hold margin of 8 ps it put in 3,264, most of them one a hop on the chains' shift

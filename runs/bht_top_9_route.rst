@@ -64,15 +64,17 @@ flow's global route now runs rounds of five and goes on with the congestion left
 What is left
 ------------
 
-On the clock-stage database (2,284) about 1,430 of what is left lies at the corner of
-column 0's channel and the edge channels (x = 95 to 150 um), where the first memory
-stage and the east end of the egress's lanes stand, and about 710 in the edge channels
-above slice 0's and slice 1's SRAM blocks (x = 52 to 93 um) and along the blocks' east
-edges, where the top has no M6 over the slice. Most of the nets named in the second
-area (879 of 1,015) belong to the response egress's lanes and the logic between them,
-which the fence spreads along the whole edge channel over column 0; slice 0's memory
-requests and the lanes of slices 2, 4 and 6 pass through the same stretch. On the
-placement the same two areas read about 590 and 50.
+On the clock-stage database (2,284) most of what is left, about 1,540, lies beside the
+east edges of slice 0's and slice 1's SRAM blocks and where they meet the edge channels
+(x = 90 to 110 um), where the top has no M6 over the block; about 340 lies at the
+corner of column 0's channel and the edge channels (x = 130 to 140 um), where the first
+memory stage stands, and about 190 above the blocks (x = 80 to 90 um). Most of the nets
+named in the gcells above and beside the blocks (879 of 1,015) belong to the response
+egress's lanes and the logic between them, which the fence spreads along the whole
+edge channel over column 0; slice 0's memory requests and the lanes of slices 2, 4 and
+6 pass through the same stretch. On the placement the blocks' edges read under 50 and
+the corner of column 0's channel about 570, so the clock stage's additions (below)
+make most of the difference.
 
 Two trials moved the lanes out of that stretch, each placed from the floorplan of
 commit ``4c3fe32`` and routed globally for one round of five iterations (the
@@ -185,6 +187,6 @@ Next
 
 Find why the chains' shift paths still take most of the hold buffers and cut that
 number further (chain order by clock leaf, or balanced trees per unit), then judge the
-route again at the clock stage, where the corner of column 0's channel is the largest
-part left; make the global-route stage's repair fit in time; start detailed routing
+route again at the clock stage, where the SRAM blocks' east edges are the largest part
+left; make the global-route stage's repair fit in time; start detailed routing
 only once the clock-stage route has no overflow.
