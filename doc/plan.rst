@@ -585,19 +585,20 @@ is unchanged. On the clock-stage database of run ``bht_top_8_grt`` the overflow 
 five iterations a round fell from 20,723 to 2,284, and on its placement from 8,762 to
 814 (run ``bht_top_9_route``).
 
-What is left lies mostly beside the east edges of the SRAM blocks of slices 0 and 1
-(x = 90 to 110 um) and above them, where the top has no M6 over the slice, and at the
-corner of column 0's channel: the response egress's lanes and their read logic fill
-that stretch of channel, and slice 0's memory requests and the lanes of slices 2, 4 and 6 pass through it. Fencing
-the lanes on either side of the blocks placed without divergence but routed worse
-(5,117 and 20,734 on the placement). The clock stage's hold buffers add to it: with
-a hold margin of 8 ps it put in 3,264, most of them one a hop on the chains' shift
-paths, and with 2 ps, the flow's margin now, 1,302, which left 1,426 of overflow at the
-clock stage on the same placement. The mesh request pins stand 40 um past the spine,
-and M6 and M7 have an adjustment of 0.10, since they carry no pins at the top. The
-ingress still places where the placer leaves it, upright east of column 2: every fence
-that gave it its planned place (the spine over columns 0 and 1, with or without its own
-logic, or the edge channels over column 1) made global placement diverge.
+What is left lies mostly beside the east edges of the SRAM blocks of slices 0 and 1 (x =
+90 to 110 um) and above them, where the top has no M6 over the slice, and at the corner
+of column 0's channel: the response egress's lanes and their read logic fill that
+stretch of channel, and slice 0's memory requests and the lanes of slices 2, 4 and 6
+pass through it. Fencing the lanes on either side of the blocks placed without
+divergence but routed worse (5,117 and 20,734 on the placement). The clock stage's hold
+buffers add to it: with a hold margin of 8 ps it put in 3,264, most of them one a hop on
+the chains' shift paths, and with 2 ps, the flow's margin now, 1,302, which left 1,426
+of overflow at the clock stage on the same placement. The mesh request pins stand 40 um
+past the spine, and M6 and M7 have an adjustment of 0.10, since they carry no pins at
+the top. The ingress still places where the placer leaves it, upright east of column 2:
+every fence that gave it its planned place (the spine over columns 0 and 1, with or
+without its own logic, or the edge channels over column 1) made global placement
+diverge.
 
 Clock tree
 ----------
