@@ -158,8 +158,9 @@ five iterations a round
 ============================================= =============== ===============
 
 The flow now uses 2 ps (``flow/bht_top/setup.tcl``); the ECO stage on the routed top
-repairs hold again on extracted parasitics. The clock-stage database in ``build/`` is
-still that of margin 8 ps.
+repairs hold again on extracted parasitics. ``make top-cts`` on the flow of commit
+``03ee0e9`` gave the same clock stage: 1,235 and 67 hold buffers, 51,304 cells, hold
++2.0 ps at FF.
 
 Detailed route trial
 --------------------
