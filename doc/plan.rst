@@ -593,7 +593,13 @@ pass through it. Fencing the lanes on either side of the blocks placed without
 divergence but routed worse (5,117 and 20,734 on the placement). The clock stage's hold
 buffers add to it: with a hold margin of 8 ps it put in 3,264, most of them one a hop on
 the chains' shift paths, and with 2 ps, the flow's margin now, 1,302, which left 1,426
-of overflow at the clock stage on the same placement. The mesh request pins stand 40 um
+of overflow at the clock stage on the same placement. Over the SRAM block the top now
+takes the M6 tracks that the slice's own wires leave: the abstract's session lists the
+slice's M6 wires and via pads there, and the floorplan blocks those shapes rather than
+the whole block, which left 879 of overflow on the same clock-stage database, most of
+it in the edge channels between the blocks' east edges and column 0's channel (run
+``bht_top_10_route``). A chain order grouped by clock leaf halved the hold buffers but
+doubled the chains' wire, and was not kept. The mesh request pins stand 40 um
 past the spine, and M6 and M7 have an adjustment of 0.10, since they carry no pins at
 the top. The ingress still places where the placer leaves it, upright east of column 2:
 every fence that gave it its planned place (the spine over columns 0 and 1, with or

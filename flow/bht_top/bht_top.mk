@@ -11,7 +11,8 @@ TOP_OPENROAD := $(OPENROAD) -threads 4
 # one unless it is set to an earlier stage.
 SLICE_VIEWS := $(SLICE)/views
 SLICE_ODB ?= $(SLICE)/6_final.odb
-SLICE_VIEW_FILES := $(SLICE_VIEWS)/bht_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/bht_slice_$(corner).lib)
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/bht_slice.lef $(SLICE_VIEWS)/bht_slice_m6.txt \
+	$(foreach corner,SS TT FF,$(SLICE_VIEWS)/bht_slice_$(corner).lib)
 
 .PHONY: top-synth top-slice-views top-floorplan top-place top-reports top-image top-ir check-top-floorplan \
 	check-top-floorplan-bad top-early top-cts top-route top-final top-final-reports
@@ -43,9 +44,10 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth
 		| tee $(TOP)/reports/1_synth_cells.txt
 
 # SLICE VIEWS
-# The abstract keeps the slice's M6 supply pins. Its Liberty views, one per
-# corner, come from the slice's own rule.
-$(SLICE_VIEWS)/bht_slice.lef: $(SLICE_ODB) flow/bht_top/slice_views.tcl flow/bht_slice/setup.tcl
+# The abstract keeps the slice's M6 supply pins. The same session lists the
+# slice's M6 metal over its SRAM block for the top's router. Its Liberty
+# views, one per corner, come from the slice's own rule.
+$(SLICE_VIEWS)/bht_slice.lef $(SLICE_VIEWS)/bht_slice_m6.txt &: $(SLICE_ODB) flow/bht_top/slice_views.tcl flow/bht_slice/setup.tcl
 	@mkdir -p $(SLICE)/logs
 	SLICE_ODB=$(SLICE_ODB) SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD) flow/bht_top/slice_views.tcl \
 		> $(SLICE)/logs/views_lef.log 2>&1 || { tail -20 $(SLICE)/logs/views_lef.log; exit 1; }

@@ -10,7 +10,12 @@ read_kit_lefs {}
 # and over the slices M6 is the top's only layer running east and west, so
 # these two obstructions come out of the abstract that the top reads and go
 # back as routing blockages over each placed slice (see "SLICE BLOCKAGES"),
-# which both routers keep to.
+# which both routers keep to. Over the SRAM block the M6 blockages are the
+# slice's own M6 wires and via pads, listed by the abstract's session, so
+# that the top crosses the block on the tracks that they leave: on the
+# clock-stage database of commit 03ee0e9 a global route of five overflow
+# iterations left 879 of overflow with them, against 1,426 with the whole box
+# blocked (runs/bht_top_10_route.rst).
 set slice_lef [open $slice_views/bht_slice.lef]
 set slice_text [read $slice_lef]
 close $slice_lef
@@ -21,6 +26,28 @@ foreach layer {M5 M6} {
         utl::error FLW 204 "the slice abstract has no single $layer obstruction"
     }
     lappend slice_blockages $layer $x0 $y0 $x1 $y1
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set box_x0 [expr {round($x0 * $dbu)}]
+set box_y0 [expr {round($y0 * $dbu)}]
+set box_x1 [expr {round($x1 * $dbu)}]
+set box_y1 [expr {round($y1 * $dbu)}]
+set slice_m6_shapes {}
+set shape_file [open $slice_views/bht_slice_m6.txt]
+foreach line [split [read $shape_file] \n] {
+    if {$line eq {} || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 4 || [llength [lsearch -all -not -regexp $line {^-?[0-9]+$}]]} {
+        utl::error FLW 206 "unparsed line in the slice's M6 shapes: $line"
+    }
+    lassign $line sx0 sy0 sx1 sy1
+    if {$sx0 < $box_x0 || $sy0 < $box_y0 || $sx1 > $box_x1 || $sy1 > $box_y1} {
+        utl::error FLW 207 "a slice M6 shape, $line, lies outside the abstract's M6 obstruction"
+    }
+    lappend slice_m6_shapes $line
+}
+close $shape_file
+if {![llength $slice_m6_shapes]} {
+    utl::error FLW 208 "no slice M6 shape read"
 }
 file mkdir [level_dir $level]
 set slice_route_lef [level_dir $level]/bht_slice_route.lef
@@ -67,30 +94,40 @@ foreach name $slices {
 check_macros
 
 # SLICE BLOCKAGES
-# The obstructions taken out of the abstract, mirrored with the south row.
+# The M5 obstruction taken out of the abstract, and the slice's M6 shapes in
+# place of its M6 one, mirrored with the south row. Rectangles are in
+# database units from the slice's origin.
 set block [ord::get_db_block]
+set m5_box [lmap value [lrange $slice_blockages 1 4] {expr {round($value * $dbu)}}]
+set blockage_count 0
 foreach name $slices {
     set inst [$block findInst $name]
     set box [$inst getBBox]
-    foreach {layer x0 y0 x1 y1} $slice_blockages {
-        set left [expr {[$box xMin] + round($x0 * $dbu)}]
-        set right [expr {[$box xMin] + round($x1 * $dbu)}]
-        switch [$inst getOrient] {
-            R0 {
-                set bottom [expr {[$box yMin] + round($y0 * $dbu)}]
-                set top [expr {[$box yMin] + round($y1 * $dbu)}]
+    foreach {layer shapes} [list M5 [list $m5_box] M6 $slice_m6_shapes] {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        foreach shape $shapes {
+            lassign $shape x0 y0 x1 y1
+            set left [expr {[$box xMin] + $x0}]
+            set right [expr {[$box xMin] + $x1}]
+            switch [$inst getOrient] {
+                R0 {
+                    set bottom [expr {[$box yMin] + $y0}]
+                    set top [expr {[$box yMin] + $y1}]
+                }
+                MX {
+                    set bottom [expr {[$box yMax] - $y1}]
+                    set top [expr {[$box yMax] - $y0}]
+                }
+                default {
+                    utl::error FLW 205 "$name is placed [$inst getOrient]"
+                }
             }
-            MX {
-                set bottom [expr {[$box yMax] - round($y1 * $dbu)}]
-                set top [expr {[$box yMax] - round($y0 * $dbu)}]
-            }
-            default {
-                utl::error FLW 205 "$name is placed [$inst getOrient]"
-            }
+            odb::dbObstruction_create $block $tech_layer $left $bottom $right $top
+            incr blockage_count
         }
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
     }
 }
+utl::info FLW 209 "$blockage_count routing blockages over the slices, [llength $slice_m6_shapes] M6 shapes each"
 
 # ROWS AND TAPS
 # A narrow halo keeps the channels' rows clear of the slices' pins.
