@@ -1883,6 +1883,50 @@ module bht_tb;
     end
   endtask
 
+  // Two words logged by consecutive decisions into empty queues, with entries free, are
+  // granted in the order of their logging, because the first class is eligible one cycle
+  // earlier and alone. Each class in turn is logged first.
+  task automatic grants_in_logging_order(int slice);
+    bht_request holders[2];
+    bht_request words[2];
+    logic [ADDR_BITS-1:0] lines[2];
+    grant_order_slice = slice;
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        lines[k] = fresh_line(slice, -1);
+        hold_line[lines[k]] = 1'b1;
+        holders[k] = make_request_of(1, lines[k], 0);
+        send_request(holders[k], cycle);
+      end
+      foreach (holders[k]) wait_accepted(holders[k]);
+
+      // both words from port 0 in consecutive cycles, each hitting its live line
+      grant_classes.delete();
+      for (int k = 0; k < 2; k++) begin
+        words[k] = make_request_of(0, lines[k], (c + k) % CLASSES);
+        send_request(words[k], cycle + k);
+      end
+      foreach (words[k]) wait_answered(words[k]);
+      while (words[0].grants == 0 || words[1].grants == 0) @(posedge clk);
+      if (words[1].logged_cycle - words[0].logged_cycle != 1) begin
+        fail($sformatf("words of classes %0d and %0d were logged %0d cycles apart, not in consecutive decisions",
+                       c, (c + 1) % CLASSES, words[1].logged_cycle - words[0].logged_cycle));
+      end
+      if (grant_classes[0] != c) begin
+        fail($sformatf("class %0d was granted before class %0d, which was logged one decision earlier into an empty queue",
+                       grant_classes[0], c));
+      end
+
+      foreach (lines[k]) begin
+        hold_line.delete(lines[k]);
+        release_held(slice, lines[k]);
+      end
+      foreach (words[k]) wait_accepted(words[k]);
+      wait_idle(1000);
+    end
+    grant_order_slice = -1;
+  endtask
+
   task automatic test_grants();
     bht_request request;
     bht_request logged;
@@ -1895,6 +1939,7 @@ module bht_tb;
     slice = 6;
     start_cluster();
     write_register(REG_CTRL, 32'd0, 4'hF, 2'd0);
+    grants_in_logging_order(0);
 
     // fill the tracker and keep every entry
     hold_slice[slice] = 1'b1;
