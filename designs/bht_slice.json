@@ -59,7 +59,7 @@
       "+test=backpressure",
       "+test=resets",
       "+test=axi",
-      "+test=jtag",
+      "+test=jtag +sram_retention_fault",
       "+test=bist_traffic",
       "+test=hazards",
       "+test=grants",

@@ -1345,10 +1345,9 @@ module bht_tb;
   endtask
 
   // TAP AND BIST
-  // The SRAM model never fails, so every run ends with clear fail flags. A fail flag held
-  // at 0 or a flag clear held on is therefore not visible here, and neither is a change
-  // in the setup and drain cycles around the March elements, whose length the
-  // specification leaves open.
+  // The jtag run is given +sram_retention_fault, so every SRAM fails only in the last read
+  // of the run and all 32 fail flags must be set once done reads 1. The bist_traffic run
+  // has sound SRAMs and must end with clear flags.
   task automatic wait_bist_done(longint started, int limit_polls, output logic [31:0] fails);
     logic running;
     logic done;
@@ -1371,8 +1370,12 @@ module bht_tb;
     logic running;
     logic done;
     logic [31:0] status;
+    logic [31:0] expected_fails;
+    logic [31:0] expected_status;
     longint started;
     watchdog_cycles = 12000;
+    expected_fails = $test$plusargs("sram_retention_fault") ? '1 : '0;
+    expected_status = (expected_fails != '0) ? 32'h600 : 32'h200;
     start_cluster();
 
     // TRST with TCK parked in Shift-DR, then IDCODE from the first edge
@@ -1427,18 +1430,19 @@ module bht_tb;
     if (status[8] !== 1'b1) fail($sformatf("STATUS %h: BIST not running after TRST and axi_rst_n", status));
     tap_instruction(IR_BIST_STATUS);
     wait_bist_done(started, 12, fails);
-    if (fails !== 32'd0) fail($sformatf("BIST fail flags %h", fails));
-    expect_register(REG_STATUS, 32'h200, 32'h700, "STATUS after BIST");
-    expect_register(REG_BIST_FAIL, 32'd0, '1, "BIST_FAIL");
+    if (fails !== expected_fails) fail($sformatf("BIST fail flags %h, expected %h", fails, expected_fails));
+    expect_register(REG_STATUS, expected_status, 32'h700, "STATUS after BIST");
+    expect_register(REG_BIST_FAIL, expected_fails, '1, "BIST_FAIL");
     bist_status(running, done, fails);
     if (!done || running) fail("BIST_STATUS done did not stay set");
+    if (fails !== expected_fails) fail($sformatf("BIST fail flags %h on a second read, expected %h", fails, expected_fails));
     $display("FIGURE bist_cycles %0d", cycle - started);
 
     // BIST_CTRL updated with the value it captured keeps run at 0, so no run starts
     tap_instruction(IR_BIST_CTRL);
     jtag.shift_dr_paused(64'd0, 0, 0, captured);
     wait_cycles(20);
-    expect_register(REG_STATUS, 32'h200, 32'h700, "STATUS after BIST_CTRL was updated without a shift");
+    expect_register(REG_STATUS, expected_status, 32'h700, "STATUS after BIST_CTRL was updated without a shift");
     finish_test();
   endtask
 

@@ -9,12 +9,30 @@ module fakeram7_256x32 (
 
   logic [31:0] memory [256];
 
+  // RETENTION FAULT
+  // +sram_retention_fault gives every SRAM a weak cell, bit 0 of word 255, that reads 1
+  // once it has held a 0 for more than 600 cycles. In March C- only the final up(r0)
+  // finds it, in the last read of the run, so the run must still flag it before done.
+  localparam int RETENTION_CYCLES = 600;
+  localparam logic [7:0] WEAK_WORD = 8'd255;
+
+  bit     retention_fault;
+  longint cycle = 0;
+  longint weak_written = 0;
+
+  initial retention_fault = $test$plusargs("sram_retention_fault");
+
   always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        if (addr_in == WEAK_WORD) weak_written <= cycle;
       end
       rd_out <= memory[addr_in];
+      if (retention_fault && addr_in == WEAK_WORD && !memory[addr_in][0] && cycle - weak_written > RETENTION_CYCLES) begin
+        rd_out[0] <= 1'b1;
+      end
     end else begin
       rd_out <= 'x;
     end
