@@ -83,9 +83,8 @@ module bht_tb;
   logic jtag_tdo;
   logic jtag_trst_n;
 
-  // Scan stays off. Test mode is raised only around one core reset of an idle cluster in
-  // the resets run, so the SRAM read-data hold that follows the write data in test mode
-  // is not exercised here.
+  // Scan stays off. Test mode is raised only in the resets run, around one core reset of
+  // an idle cluster and a pass of every retry queue through the SRAM bypass.
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
   logic scan_en = 1'b0;
@@ -1087,6 +1086,79 @@ module bht_tb;
     finish_test();
   endtask
 
+  // RETRY QUEUES IN TEST MODE
+  // With test_mode at 1 and scan_en at 0 the SRAM bypass of the implementation plan
+  // (section "The slice") returns the word last written to the SRAM. A queue that holds
+  // its head word and exactly one word in the SRAM, written in test mode, is therefore
+  // granted in order as in functional mode. Every queue of every slice does this twice,
+  // the second time with the SRAM word's requester and txn bits inverted.
+  task automatic queues_in_test_mode();
+    bht_request holders[SLICES][CLASSES];
+    bht_request heads[SLICES][CLASSES];
+    bht_request spilled[SLICES][CLASSES];
+    logic [REQUESTER_BITS-1:0] requesters[SLICES][CLASSES];
+    logic [TXN_BITS-1:0] txns[SLICES][CLASSES];
+    logic [ADDR_BITS-1:0] lines[SLICES][CLASSES];
+    int port;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          lines[s][c] = fresh_line(s, 4 * round + c);
+          hold_line[lines[s][c]] = 1'b1;
+          holders[s][c] = make_request_of(s % 2, lines[s][c], c);
+          send_request(holders[s][c], cycle);
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < CLASSES; c++) wait_accepted(holders[s][c]);
+      end
+
+      // the head word first, then the word that goes to the SRAM
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          port = (s + c) % 2;
+          heads[s][c] = make_request_of(port, lines[s][c], c);
+          spilled[s][c] = make_request_of(port, lines[s][c], c);
+          if (round == 0) begin
+            requesters[s][c] = spilled[s][c].requester;
+            txns[s][c] = spilled[s][c].txn;
+          end else begin
+            spilled[s][c].requester = ~requesters[s][c];
+            spilled[s][c].txn = ~txns[s][c];
+            spilled[s][c].key = key_of(spilled[s][c].requester, spilled[s][c].txn);
+          end
+          send_request(heads[s][c], cycle);
+          send_request(spilled[s][c], cycle + 2);
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          wait_answered(spilled[s][c]);
+          if (heads[s][c].retries == 0 || spilled[s][c].retries == 0) begin
+            fail($sformatf("%s and the word behind it were not both logged in test mode", heads[s][c].describe()));
+          end
+        end
+      end
+
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          hold_line.delete(lines[s][c]);
+          release_held(s, lines[s][c]);
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          wait_accepted_within(spilled[s][c], 600, "through the SRAM bypass in test mode");
+          if (heads[s][c].accepted_cycle > spilled[s][c].accepted_cycle) begin
+            fail($sformatf("%s was accepted before the head word of its class in test mode", spilled[s][c].describe()));
+          end
+        end
+      end
+      wait_idle(2000);
+    end
+    expect_register(REG_PARITY_ERROR_COUNT, 32'd0, '1, "PARITY_ERROR_COUNT after the queues ran in test mode");
+  endtask
+
   // RESETS, EACH ALONE IN MID-TRAFFIC
   task automatic test_resets();
     logic [63:0] captured;
@@ -1192,6 +1264,7 @@ module bht_tb;
     reset_release_cycles = 0;
     core_reset(10);
     while (credits_held[0] < MESH_BUFFER_SLOTS || credits_held[1] < MESH_BUFFER_SLOTS) @(posedge clk);
+    queues_in_test_mode();
     test_mode = 1'b0;
     reset_release_cycles = 3;
     traffic_mode[0] = TRAFFIC_SPREAD;
