@@ -21,3 +21,4 @@ bht_top_7_grt,9e63210,bht_top,4_cts,-33.8,-106.4,7.5,15263,,,84.0,"slice abstrac
 bht_top_8_grt,e5b6f31,bht_top,4_cts,-19.5,-33.4,7.9,20723,,,84.8,"overflow of the clock-stage database after five iterations a round at 0.10 on M6 and M7 (8762 on its placement; 9358 and 15379 at 0.25 on the placement of ea0cd66); placed -4.9 ps setup, TNS -33.0 ps; 47303 placed and 53165 cells after the tree; mean clk insertion 548.1 ps at SS, latest 669.6 ps with derate; IR estimate 2.26% and 1.87%; fences giving the ingress its own place diverged in global placement"
 bht_top_9_route,329b23f,bht_top,5_1_grt,-287.0,-63389.2,-54.8,2262,,,84.8,"slice M5 and M6 obstructions as routing blockages over each slice, so the global router no longer halves M6 over the slices: 20723 to 2284 on the clock-stage database of bht_top_8_grt and 8762 to 814 on its placement; first route of the flow's stage 2262 (3205 after repair_design); slacks on global-route parasitics before repair; repair_timing stopped in its first pass after 45 minutes; 3264 hold buffers, 2821 of them on scan shift paths; detailed route trial of the unrepaired route: 99676 violations after iteration 0 (33 min, 24 GB), stopped"
 bht_slice_11_signoff,9b4b4cd+changes,bht_slice,6_final,5.5,0.0,4.6,0,,3820.6,52.4,"memory-request pins east of the SRAM block (0.68 to 0.80 of the far edge); SIGNOFF FAIL on clock slew 60.496 ps at TT on 11 of 4800 pins; 25081 cells; 15.81 mW; IR 0.35%; top on its views 1409 overflow at placement and 2469 at the clock stage with a 2 ps hold margin (861 and 1426 on run 10 views); not kept"
+bht_slice_12_signoff,e0d3df9,bht_slice,6_final,3.5,0.0,3.4,0,0,3901.1,53.2,"SIGNOFF PASS, 27 checks, from an empty build folder; repeats bht_slice_10_signoff exactly; bench with three new checks: mutants 29 of 30 and 19 of 20, coverage 98.6% and 98.2%"
