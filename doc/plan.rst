@@ -598,7 +598,10 @@ takes the M6 tracks that the slice's own wires leave: the abstract's session lis
 slice's M6 wires and via pads there, and the floorplan blocks those shapes rather than
 the whole block, which left 879 of overflow on the same clock-stage database, most of
 it in the edge channels between the blocks' east edges and column 0's channel (run
-``bht_top_10_route``). A chain order grouped by clock leaf halved the hold buffers but
+``bht_top_10_route``). There the placer had packed the four lanes of each row against
+the east end of their common fence, so each slice's lane now has a quarter of the
+row's stretch, in the order of the columns, which took a global route of the placement
+from 726 to 266 of overflow. A chain order grouped by clock leaf halved the hold buffers but
 doubled the chains' wire, and was not kept. The mesh request pins stand 40 um
 past the spine, and M6 and M7 have an adjustment of 0.10, since they carry no pins at
 the top. The ingress still places where the placer leaves it, upright east of column 2:

@@ -77,3 +77,85 @@ clock arrives 60 ps or more after the launch clock at FF were mostly buffered, t
 alone may keep most of the gain at less wire. The doubled chain wire counts against
 the 4% scan-wiring limit and runs through the same channels that overflow, so the
 order was not kept and the chains stay in placement order.
+
+The flow's stages on the new floorplan
+--------------------------------------
+
+``make top-cts`` from an empty build folder on commit ``f0b5ed9`` (four threads),
+on the slice of run ``bht_slice_12_signoff``, repeated the earlier stages: placement
+at -4.9 ps setup, the clock stage at -19.9 ps setup and +2.0 ps hold at FF, with 1,235
+and 67 hold buffers. Its database was then routed globally as the flow's stage starts
+(five overflow iterations, four threads, 16.7 minutes)::
+
+    M2              758842        284149           37.45%             4 /  0 / 214
+    M4              780135        374393           47.99%             4 /  0 / 246
+    M6             2234347        485588           21.73%             3 /  0 / 256
+    M7             2068506        211780           10.24%             0 /  3 / 82
+    Total          7371104       1830958           24.84%            11 /  9 / 863
+
+Setup at SS reads -239.8 ps on the global-route parasitics and hold at FF -57.4 ps,
+against -19.9 and +2.0 ps on the placement's. The worst paths start in the ingress,
+and the clock is most of the difference. On the path from
+``u_ingress.g_port[0].chosen_slot[3]_reg`` to ``req_data[556]_reg`` (a scratch copy of
+the same stage on the slice's views before its ECO, which gave the same route within
+5%), the launch clock arrives at 762.0 ps against 572.1 ps on the placement's
+parasitics, and the capture clock at 561.2 ps against 467.7 ps. Every trunk buffer is
+5 to 37 ps slower, and the register leaf that clocks the ingress slot choice grows
+from 71.7 to 134.6 ps::
+
+    21   17.3   25.0   71.7  570.1 ^ clkbuf_leaf_17_clk_registers_2_y_regs/Y   (placement)
+    21   18.3   31.6  134.6  758.0 ^ clkbuf_leaf_17_clk_registers_2_y_regs/Y   (global route)
+
+In that copy, the restructured global-route stage (one route, ``repair_design``,
+``repair_timing -max_passes 10``, hold, one final route) repaired 270 slew misses with
+359 buffers, and then left setup at -261.4 ps on 813 endpoints; its setup repair had not
+printed its first pass after 30 minutes and was stopped. Two router options were tried
+on the same database: ``-critical_nets_percentage 10`` gave the same route (the same
+wirelength and slack), and ``-use_cugr`` ended in two minutes with 86,977 of overflow.
+
+Lanes of each slice in their own stretch
+----------------------------------------
+
+Most of the clock stage's overflow lies in the edge channels at x = 100 to 140 um. In
+the scratch copy, most of the nets named in the overflowing gcells there (1,461 of
+2,805) start and end within x = 100 to 150 um, and 711 of them reach registers of the
+response egress, so the egress's own logic is too dense there, more than the wires that
+pass through. The cells in each 10 um of the north edge channel on that clock-stage
+database, as a share of its rows (egress cells in brackets):
+
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+x, um        10      30      50      70      90      100     110     120     130
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+north        41%     41%     38%     4%      44%     89%     89%     87%     91%
+             (31%)   (29%)   (26%)   (0%)    (23%)   (55%)   (77%)   (78%)   (53%)
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The rows are even along the channel, so the placer packed the row's lanes against the
+east end of their common fence. Each slice's lane now has a fence of its own, a quarter
+of the row's stretch in the order of the columns (``flow/bht_top/place.tcl``). A global
+route of the placement, five iterations:
+
+================================================ ============== ==============
+figure                                           one fence      a fence a lane
+================================================ ============== ==============
+overflow                                         726            266
+  edge channels at x = 120 to 140 um             419            37
+setup WNS at SS, placement parasitics            -4.9 ps        -7.0 ps
+================================================ ============== ==============
+
+``runs/bht_top_grt_overflow_lanes.png`` maps the second route. What is left lies at the
+spine's west end, where the ingress meets its pins, and at x = 380 to 410 um beside the
+spine.
+
+Stages changed but not yet run to their end
+-------------------------------------------
+
+- The global-route stage now routes once, repairs on that route's parasitics in the
+  router's incremental mode, and routes again once with ten overflow iterations for
+  the detailed router's guides, where it routed four times. It ran as far as its setup
+  repair (above), which has no bound in time yet.
+- The ECO stage now routes again only the nets whose pins the repair changed, in the
+  global router's incremental mode, as the sign-off tool's closing notes describe for
+  a routed block, where it destroyed every wire and routed the whole top again. It has
+  not run: no routed top exists yet. The slice's ECO, which tried the same with a full
+  global route first, met 357,925 markers and keeps destroying every wire.

@@ -265,11 +265,9 @@ add_region deallocation [list $east_low 0 $die_width $die_height] [registers_nam
 # lanes 8 to 15 are the grants of slices 0 to 7. A fence box must stay clear
 # of the slices, since the placer spreads a fence's cells over the macros in
 # its box and legalization then can't reach a row for them (DPL-0036).
-set response_lanes {north {} south {}}
 set response_ports {north {} south {}}
 for {set slice 0} {$slice < 8} {incr slice} {
     set row [expr {$slice % 2 ? "south" : "north"}]
-    dict lappend response_lanes $row [format {u_rsp_egress.g_lane\\\[%d\\\].*} $slice]
     set patterns [list [format {rsp_credit\\\[%d\\\]*} $slice] [format {gnt_credit\\\[%d\\\]*} $slice]]
     foreach lane [list $slice [expr {$slice + 8}]] {
         for {set bit [expr {3 * $lane}]} {$bit < 3 * $lane + 3} {incr bit} {
@@ -285,10 +283,23 @@ dict lappend response_ports north {mesh_rsp0_*} {u_rsp_egress.credit_count\\\[[0
 dict lappend response_ports south {mesh_rsp1_*} {u_rsp_egress.credit_count\\\[[5-9]\\\]_reg} \
     {u_rsp_egress.credit_in\\\[1\\\]_reg}
 
-add_region response_north_lanes [list $west_high $north_low $first_stage_low $die_height] \
-    [registers_named [dict get $response_lanes north]]
-add_region response_south_lanes [list $west_high 0 $first_stage_low $south_high] \
-    [registers_named [dict get $response_lanes south]]
+# Each slice's lane has a quarter of its row's stretch, in the order of the
+# columns. With one fence for the row's four lanes, the placer packed them
+# against its east end (87 to 91% of the rows at x = 100 to 140 um, 4 to 12%
+# at x = 70 to 90 um), and a global route of the placement left 419 of its 726
+# of overflow in the edge channels at x = 120 to 140 um; with a quarter each,
+# 266 in all (runs/bht_top_10_route.rst).
+set lane_span [expr {($first_stage_low - $west_high) / $columns}]
+for {set slice 0} {$slice < 8} {incr slice} {
+    set lane_low [expr {$west_high + ($slice / 2) * $lane_span}]
+    set lane_high [expr {$lane_low + $lane_span}]
+    set lane [registers_named [list [format {u_rsp_egress.g_lane\\\[%d\\\].*} $slice]]]
+    if {$slice % 2} {
+        add_region response_lanes_$slice [list $lane_low 0 $lane_high $south_high] $lane
+    } else {
+        add_region response_lanes_$slice [list $lane_low $north_low $lane_high $die_height] $lane
+    }
+}
 add_region response_north_ports [list 0 $spine_high $west_high $die_height] \
     [registers_named [dict get $response_ports north]]
 add_region response_south_ports [list 0 0 $west_high $spine_low] \
