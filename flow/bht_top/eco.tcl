@@ -40,15 +40,35 @@ utl::info FLW 901 [format "routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at 
 
 # REPAIR
 # Only a routed top that misses timing, slew or capacitance is touched. The
-# repair works on the extracted parasitics and a fresh global route. As in
-# the slice, every signal wire then goes and the top is routed again on the
-# new guides, because a router that keeps the untouched wires takes every
-# net for new and leaves broken nets.
+# repair works on the extracted parasitics inside the global router's
+# incremental mode, and only the nets that it changes are routed again: each
+# net's pins, with their cells' masters and places, are listed before the
+# repair and after it, and a net whose list differs, or that is new, loses
+# its wires. The detailed router keeps every other wire. Destroying every
+# wire, as the slice's ECO does, would cost the top's whole detailed route.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [list [$bterm getName]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
 if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     remove_fillers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
-    global_route
+    set before [net_signatures]
     global_route -start_incremental
     repair_design
     set_kit_dont_use 1
@@ -56,15 +76,19 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     set_kit_dont_use 0
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports_dir/5_2_eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_2_eco_congestion.rpt
 
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
+    set after [net_signatures]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        incr rerouted
     }
+    utl::info FLW 902 "$rerouted of [dict size $after] nets changed by the repair are routed again"
     set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route -output_drc $reports_dir/5_2_eco_drc.rpt -verbose 1
     filler_placement $fill_cells

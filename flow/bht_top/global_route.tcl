@@ -30,31 +30,30 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # round left 9,358 of overflow on the top's placement of commit ea0cd66, against
 # 15,379 at 0.25 (runs/bht_top_8_grt.rst).
 set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
-proc route_globally {report} {
-    global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $report -verbose
+proc route_globally {iterations report} {
+    global_route -allow_congestion -congestion_iterations $iterations -congestion_report_file $report -verbose
     estimate_parasitics -global_routing
 }
-route_globally $reports_dir/5_1_grt_congestion.rpt
+route_globally 5 $reports_dir/5_1_grt_congestion.rpt
 report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $reports_dir/5_1_grt_routed.txt
 
 # REPAIR
-# With global-route parasitics: slew and capacitance, setup at SS, then hold
-# at FF with the same margin as after the tree. After each repair and its
-# legalization the top is routed again from the start, which took 8 minutes
-# where the router's incremental mode ran past 25 in this congestion.
+# On the first route's parasitics, which the router's incremental mode keeps
+# up to date for the nets that each repair changes: slew and capacitance,
+# setup at SS, then hold at FF with the same margin as after the tree.
+# Legalization then moves cells, so the top is routed again from the start,
+# once, with more overflow iterations for the detailed router's guides. A
+# route from the start after each repair took three routes of 8 to 11
+# minutes (run bht_top_9_route).
 repair_design -slew_margin $slew_margin
+set_kit_dont_use 1
+set route_setup_passes 10
+repair_timing -setup -repair_tns 100 -max_passes $route_setup_passes
+set_kit_dont_use 0
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-route_globally $reports_dir/5_1_grt_congestion_0.rpt
-
-foreach round {1 2} {
-    set_kit_dont_use 1
-    repair_timing -setup -repair_tns 100
-    set_kit_dont_use 0
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    route_globally $reports_dir/5_1_grt_congestion_$round.rpt
-}
+route_globally 10 $reports_dir/5_1_grt_congestion_final.rpt
 check_placement -verbose
 global_connect
 
