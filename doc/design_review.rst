@@ -14,9 +14,13 @@ missing. The statuses rest on these runs:
   gate-level check on the synthesized and final slice netlists (run
   ``bht_slice_8_signoff``, commit ``794b282``), so every bench run in the table passed
   there.
-- Sign-off's mutant check catches 27 of 30 and 19 of 20 mutants at ``bht_top`` and 28 of
-  30 and 17 of 20 at ``bht_slice``, and its coverage check reads at least 96.5% of lines
-  and branches at both levels.
+- Sign-off's mutant check catches 29 of 30 and 19 of 20 mutants at both levels (runs of
+  commits ``b40d90a`` and ``e0d3df9``), and its coverage check reads at least 98.2% of
+  lines and branches at both levels. The mutants left are a flipped XOR in the bucket
+  hash, which only renames the filter buckets, an SRAM enable stuck at 1 in a retry
+  queue (at both levels), which reads the SRAM on idle cycles, and a stuck DRAIN match
+  in the BIST controller's timer, which shortens the drain but still raises the fail
+  flags before done. None of the three was proved equivalent by the check.
 - Both Murphi models passed every property with claims on commit ``791a689``.
 - The four-state simulation and the workload at 24 and 48 entries ran on the RTL.
 - The slice passed its whole sign-off run, the crossings check included. The top is

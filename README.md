@@ -50,7 +50,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | throughput at 24 and 48 entries | at least 1,950 | 1,994 (8 retries) and 2,000 | `throughput_entries`, `dde71b9` |
 | bench on the RTL and netlists | every run passes | 12 of 12; gate-level on the synthesized and final slice netlists | `bht_slice_12_signoff`, `e0d3df9` |
 | coverage | 90% of lines and branches | top 99.5% and 99.5%, slice 98.6% and 98.2% | sign-off coverage check, `48a6de3` |
-| mutants, `bht_top` | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | sign-off mutant check, `794b282` |
+| mutants, `bht_top` | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | sign-off mutant check, `b40d90a` |
 | mutants, `bht_slice` | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `bht_slice_12_signoff`, `e0d3df9` |
 | protocol models | every property | pass: 1,149,830 and 493,550 states | `make model`, `791a689` |
 | control outputs after reset (Icarus) | none unknown | 14 of 14 known | `four_state_sim.sh`, `5153bc8` |
