@@ -106,6 +106,27 @@ from 71.7 to 134.6 ps::
     21   17.3   25.0   71.7  570.1 ^ clkbuf_leaf_17_clk_registers_2_y_regs/Y   (placement)
     21   18.3   31.6  134.6  758.0 ^ clkbuf_leaf_17_clk_registers_2_y_regs/Y   (global route)
 
+A session that timed every clock buffer's output on the committed clock stage, first on
+the placement's parasitics and then on the global route's, shows where the time goes.
+The trunk keeps its delay up to the spine's second buffer and then loses it on the way
+to the taps, and column 2's register tree loses most:
+
+=================================== ============= ============= ==========
+clock buffer output                 placement     global route  change
+=================================== ============= ============= ==========
+``clk_trunk_spine_2``               175.8 ps      176.1 ps      +0.2 ps
+``clk_trunk_spine_3``               227.1 ps      243.6 ps      +16.5 ps
+``clk_trunk_branch_1_2``            310.7 ps      356.9 ps      +46.1 ps
+``clk_tap_0`` to ``clk_tap_3``      381 to 383 ps 443 to 476 ps +61 to +93 ps
+``clk_registers_2``                 416.0 ps      513.2 ps      +97.2 ps
+column 2's register leaves          542 to 578 ps 706 to 748 ps +140 to +170 ps
+=================================== ============= ============= ==========
+
+The trunk's nets from the spine's centre to the taps, and the upper nets of column 2's
+register tree, are the ones to follow: they run where the ingress sits, beside the
+spine east of column 2, and read as if detoured or on thin layers. The route's own
+wires of these nets were not inspected in this run.
+
 In that copy, the restructured global-route stage (one route, ``repair_design``,
 ``repair_timing -max_passes 10``, hold, one final route) repaired 270 slew misses with
 359 buffers, and then left setup at -261.4 ps on 813 endpoints; its setup repair had not
@@ -143,9 +164,27 @@ overflow                                         726            266
 setup WNS at SS, placement parasitics            -4.9 ps        -7.0 ps
 ================================================ ============== ==============
 
-``runs/bht_top_grt_overflow_lanes.png`` maps the second route. What is left lies at the
-spine's west end, where the ingress meets its pins, and at x = 380 to 410 um beside the
-spine.
+``runs/bht_top_grt_overflow_lanes.png`` maps the second route. The clock stage on that
+placement (a scratch folder with the same flow files, four threads) and its global
+route, five iterations:
+
+================================================ ============== ==============
+figure                                           one fence      a fence a lane
+================================================ ============== ==============
+setup WNS at SS after the tree, placement        -19.9 ps       -6.6 ps
+hold buffers, SS/FF and FF sessions              1,235 and 67   1,420 and 50
+mean clk insertion at SS, the top's registers    548.1 ps       548.5 ps
+global route, overflow                           863            106
+global route, minutes                            16.7           7.7
+setup WNS at SS, global-route parasitics         -239.8 ps      -225.0 ps
+hold WNS at FF, global-route parasitics          -57.4 ps       -29.4 ps
+================================================ ============== ==============
+
+``runs/bht_top_grt_overflow_lanes_cts.png`` maps that route. What is left lies at the
+spine's west end, where the ingress meets its pins (26), at the corner of column 0's
+channel (about 30) and beside the spine at x = 360 to 410 um (about 25), so the
+global route is now close to clean, and timing on its parasitics is what stops a
+detailed route.
 
 Stages changed but not yet run to their end
 -------------------------------------------

@@ -23,3 +23,4 @@ bht_top_9_route,329b23f,bht_top,5_1_grt,-287.0,-63389.2,-54.8,2262,,,84.8,"slice
 bht_slice_11_signoff,9b4b4cd+changes,bht_slice,6_final,5.5,0.0,4.6,0,,3820.6,52.4,"memory-request pins east of the SRAM block (0.68 to 0.80 of the far edge); SIGNOFF FAIL on clock slew 60.496 ps at TT on 11 of 4800 pins; 25081 cells; 15.81 mW; IR 0.35%; top on its views 1409 overflow at placement and 2469 at the clock stage with a 2 ps hold margin (861 and 1426 on run 10 views); not kept"
 bht_slice_12_signoff,e0d3df9,bht_slice,6_final,3.5,0.0,3.4,0,0,3901.1,53.2,"SIGNOFF PASS, 27 checks, from an empty build folder; repeats bht_slice_10_signoff exactly; bench with three new checks: mutants 29 of 30 and 19 of 20, coverage 98.6% and 98.2%"
 bht_top_10_route,f0b5ed9,bht_top,4_cts,-19.9,-33.2,2.0,863,,,84.8,"slice M6 wires over the SRAM block as blockages in place of the whole block: 879 against 1426 on the clock stage of 03ee0e9; clock stage from an empty build: 1235 and 67 hold buffers, first global route 863 (16.7 min); on global-route parasitics setup -239.8 ps and hold -57.4 ps, launch clocks later on routed wires; setup repair at global route not finished in 30 min; a fence for each slice's lane: placement route 266 against 726, placed setup -7.0 ps"
+bht_top_10_route,910d660,bht_top,4_cts,-6.6,,0.7,106,,,,"a fence for each slice's lane, clock stage in a scratch folder: 1420 and 50 hold buffers, first global route 106 (7.7 min); on global-route parasitics setup -225.0 ps and hold -29.4 ps; the trunk from the spine centre and column 2's register tree read 60 to 170 ps later on routed wires"

@@ -69,7 +69,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_8_grt` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_8_grt` | `make bist-final`, `e5b6f31` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_12_signoff`, `e0d3df9`; `bht_slice_10_signoff`, `9e63210` |
-| top global route | no overflow | 863 on the clock-stage database after five iterations, with the slice's own M6 wires as the blockages over its SRAM block (1,426 with the whole block blocked), most of it where the response egress's lanes packed the edge channels at x = 100 to 140 um; with a fence for each slice's lane 266 on the placement against 726; setup on global-route parasitics -239.8 ps at SS, from clock arrivals that read later on routed wires | `bht_top_10_route`, `f0b5ed9` and the lane fences of this revision |
+| top global route | no overflow | 863 on the clock-stage database after five iterations, with the slice's own M6 wires as the blockages over its SRAM block (1,426 with the whole block blocked), most of it where the response egress's lanes packed the edge channels at x = 100 to 140 um; with a fence for each slice's lane 266 on the placement against 726 and 106 on its clock stage (scratch run of this revision's flow); setup on global-route parasitics -225.0 ps at SS (-239.8 ps before), from clock arrivals that read 60 to 170 ps later on routed wires | `bht_top_10_route`, `f0b5ed9` and the lane fences of this revision |
 
 ## Building
 
