@@ -22,7 +22,9 @@ own M6 wires stay over the SRAM block; the rest of its M6 is left to the top. Th
 top of run `bht_top_7_grt` (placement density) is in `runs/bht_top_place.png`, and where
 the global route of the top of run `bht_top_9_route` still overflows is in
 `runs/bht_top_grt_overflow.png` (placement) and `runs/bht_top_grt_overflow_cts.png`
-(clock stage; red: a 2 um tile twelve or more tracks short).
+(clock stage; red: a 2 um tile twelve or more tracks short), and what is left with a
+fence for each slice's response lane in `runs/bht_top_grt_overflow_lanes_cts.png` (clock
+stage of run `bht_top_10_route`, 106 of overflow).
 
 **The design is not signed off.** `bht_slice` was hardened again in this revision so that
 the top can route across it: its own wires use M6 only over its SRAM block, and the rest
