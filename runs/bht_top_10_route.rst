@@ -122,10 +122,15 @@ clock buffer output                 placement     global route  change
 column 2's register leaves          542 to 578 ps 706 to 748 ps +140 to +170 ps
 =================================== ============= ============= ==========
 
-The trunk's nets from the spine's centre to the taps, and the upper nets of column 2's
-register tree, are the ones to follow: they run where the ingress sits, beside the
-spine east of column 2, and read as if detoured or on thin layers. The route's own
-wires of these nets were not inspected in this run.
+The guides of a global route of the lane fences' clock stage show why. The trunk's
+buffers stand in the spine at y = 101.5 um, but the router took their nets down to
+y = 74 to 85 um, over the south row's slices, in 45 to 75 pieces on every layer from
+M1 to M7 (``clk_trunk_branch_1_2_y``: 75 pieces, 33 of them on M6, for three pins in
+one line 135 um long). Each of those climbs costs a stack of vias, and the branch and
+column buffers read 40 to 90 ps later for it. The trunk's nets have no rule of their
+own and route among the signals. Next, they should get a route of their own along the
+spine, or a rule and a layer range that keep them there, before the tree below them is
+judged again.
 
 In that copy, the restructured global-route stage (one route, ``repair_design``,
 ``repair_timing -max_passes 10``, hold, one final route) repaired 270 slew misses with
