@@ -108,7 +108,7 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 
 # The global route stops the run when its setup is too far off to be worth
 # detailed routing; its report is kept for reading.
-$(TOP)/stamps/grt: $(TOP)/4_cts.odb $(TOP_SETUP) $(TOP_SDC) flow/bht_top/global_route.tcl FORCE
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb $(TOP_SETUP) $(TOP_SDC) flow/bht_top/global_route.tcl flow/bht_top/clock_route.tcl FORCE
 	$(call stamp)
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt

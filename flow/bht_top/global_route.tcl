@@ -1,4 +1,5 @@
 source flow/bht_top/setup.tcl
+source flow/bht_top/clock_route.tcl
 
 # Global-route adjustment of M6 and M7, which carry no pins at the top.
 set upper_route_adjustment 0.10
@@ -30,8 +31,15 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # round left 9,358 of overflow on the top's placement of commit ea0cd66, against
 # 15,379 at 0.25 (runs/bht_top_8_grt.rst).
 set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
+# Each full route is preceded by a route of the clock nets alone, whose
+# segments then take the place of the full route's for the clock nets
+# (flow/bht_top/clock_route.tcl), before the parasitics are estimated.
+set clock_segments $reports_dir/5_1_grt_clock_segments.txt
 proc route_globally {iterations report} {
+    global reports_dir clock_segments
+    route_clocks_alone $clock_segments 5
     global_route -allow_congestion -congestion_iterations $iterations -congestion_report_file $report -verbose
+    replace_clock_routes $clock_segments $reports_dir
     estimate_parasitics -global_routing
 }
 route_globally 5 $reports_dir/5_1_grt_congestion.rpt
