@@ -9,13 +9,23 @@
 #
 # So the clock nets are routed first, alone: every other signal net is
 # marked special for that route, which the global router then skips. Their
-# segments are kept. After each full route the clock nets' segments are
-# replaced by those, read back into the router, so that the parasitics
-# estimated from the global route carry the clock routes of the first pass,
-# and the clock nets' guides in the database, which the detailed router
-# follows, are made from the same segments. The full route still routes the
-# clock nets too, so the signals' routes count clock wires, in the places
-# that the full route chose for them.
+# segments and their estimated parasitics (one SPEF a corner) are kept.
+# After each full route, the parasitics estimated from it are written out,
+# each clock net's are replaced by those of the first pass, and the merged
+# SPEF is read back, so that timing sees the clock routes of the first pass
+# and the full route's own routes for everything else. The router's own
+# state stays that of the full route, so that the repairs that follow can
+# route the nets that they change incrementally; the nets that they change
+# are estimated again from those routes. Once the stage's last route is
+# done, the clock nets' guides in the database, which the detailed router
+# follows, are made from the first pass's segments. The full route still
+# routes the clock nets too, so the signals' routes count clock wire, in
+# the places that the full route chose for it.
+#
+# Reading the first pass's segments back into the router instead
+# (grt::read_segments) set its nets up again, and an incremental repair
+# after it stopped with GRT-0228 when an edge's usage count wrapped below
+# zero (runs/bht_top_11_route.rst).
 
 # The nets of every clock network, as the timer finds them once the SDC is
 # read.
@@ -27,8 +37,9 @@ proc clock_route_net_names {} {
     return [lsort -unique $names]
 }
 
-# Routes the clock nets alone and writes their segments to file.
-proc route_clocks_alone {file iterations} {
+# Routes the clock nets alone, and writes their segments to
+# ${prefix}_segments.txt and their parasitics to ${prefix}_CORNER.spef.
+proc route_clocks_alone {prefix iterations} {
     set block [ord::get_db_block]
     set clock_names [clock_route_net_names]
     set clock_set [dict create]
@@ -43,11 +54,75 @@ proc route_clocks_alone {file iterations} {
         lappend marked $net
     }
     global_route -allow_congestion -congestion_iterations $iterations
-    grt::write_segments $file
+    grt::write_segments ${prefix}_segments.txt
+    estimate_parasitics -global_routing -spef_file ${prefix}.spef
     foreach net $marked {
         $net clearSpecial
     }
     utl::info FLW 851 "[llength $clock_names] clock nets routed alone, [llength $marked] other nets set aside"
+}
+
+# The D_NET sections of a SPEF file by net name.
+proc spef_nets {file} {
+    set in [open $file]
+    set nets [dict create]
+    set name {}
+    set text {}
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*D_NET\s+(\S+)} $line -> net]} {
+            set name $net
+            set text {}
+        }
+        if {$name ne ""} {
+            append text $line "\n"
+            if {[string match {\*END*} $line]} {
+                dict set nets $name $text
+                set name {}
+            }
+        }
+    }
+    close $in
+    return $nets
+}
+
+# After a full route: its estimated parasitics with each clock net's taken
+# from the first pass, read back corner by corner. Returns how many nets
+# were replaced in each corner.
+proc use_clock_parasitics {prefix work_dir corners} {
+    set full $work_dir/grt_full
+    estimate_parasitics -global_routing -spef_file $full.spef
+    foreach corner $corners {
+        set clock_nets [spef_nets ${prefix}_$corner.spef]
+        set in [open ${full}_$corner.spef]
+        set merged $work_dir/grt_merged_$corner.spef
+        set out [open $merged w]
+        set replaced 0
+        set skipping 0
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*D_NET\s+(\S+)} $line -> net] && [dict exists $clock_nets $net]} {
+                puts -nonewline $out [dict get $clock_nets $net]
+                incr replaced
+                set skipping 1
+                continue
+            }
+            if {$skipping} {
+                if {[string match {\*END*} $line]} {
+                    set skipping 0
+                }
+                continue
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {$replaced != [dict size $clock_nets]} {
+            utl::error FLW 854 "[dict size $clock_nets] clock nets were routed alone, but the full route's $corner parasitics hold only $replaced of them"
+        }
+        read_spef -corner $corner $merged
+        file delete ${full}_$corner.spef $merged
+    }
+    utl::info FLW 853 "$replaced clock nets timed on their first-pass routes"
+    return $replaced
 }
 
 # Reads a segment file into a dict: net name -> list of segment lines.
@@ -116,36 +191,17 @@ proc segment_tile_size {routes} {
     return $tile
 }
 
-# Puts the clock nets' first-pass segments in place of the full route's.
-proc replace_clock_routes {clock_file work_dir} {
-    set clock_routes [read_segment_file $clock_file]
-    set all_file $work_dir/grt_segments.txt
-    set new_file $work_dir/grt_segments_clock.txt
-    grt::write_segments $all_file
-    set routes [read_segment_file $all_file]
-    set out [open $new_file w]
-    set replaced 0
-    dict for {name segs} $routes {
-        if {[dict exists $clock_routes $name]} {
-            set segs [dict get $clock_routes $name]
-            incr replaced
-        }
-        puts $out $name
-        puts $out "("
-        puts $out [join $segs "\n"]
-        puts $out ")"
-    }
-    close $out
-    if {$replaced != [dict size $clock_routes]} {
-        utl::error FLW 854 "[dict size $clock_routes] clock nets were routed alone, but the full route has only $replaced of them"
-    }
-    grt::read_segments $new_file
+# The clock nets' guides in the database from the first pass's segments.
+proc use_clock_guides {prefix} {
+    set clock_routes [read_segment_file ${prefix}_segments.txt]
     set tile [segment_tile_size $clock_routes]
     set block [ord::get_db_block]
     dict for {name segs} $clock_routes {
-        guides_from_segments [$block findNet $name] $segs $tile
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 855 "clock net $name of the first pass is gone"
+        }
+        guides_from_segments $net $segs $tile
     }
-    file delete $all_file $new_file
-    utl::info FLW 853 "$replaced clock nets keep their first-pass routes"
-    return $replaced
+    utl::info FLW 856 "[dict size $clock_routes] clock nets take their first-pass guides"
 }

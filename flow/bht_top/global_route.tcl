@@ -31,16 +31,15 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # round left 9,358 of overflow on the top's placement of commit ea0cd66, against
 # 15,379 at 0.25 (runs/bht_top_8_grt.rst).
 set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
-# Each full route is preceded by a route of the clock nets alone, whose
-# segments then take the place of the full route's for the clock nets
-# (flow/bht_top/clock_route.tcl), before the parasitics are estimated.
-set clock_segments $reports_dir/5_1_grt_clock_segments.txt
+# Each full route is preceded by a route of the clock nets alone, and is
+# timed with the clock nets' parasitics from that route
+# (flow/bht_top/clock_route.tcl).
+set clock_prefix $reports_dir/5_1_grt_clock
 proc route_globally {iterations report} {
-    global reports_dir clock_segments
-    route_clocks_alone $clock_segments 5
+    global reports_dir clock_prefix
+    route_clocks_alone $clock_prefix 5
     global_route -allow_congestion -congestion_iterations $iterations -congestion_report_file $report -verbose
-    replace_clock_routes $clock_segments $reports_dir
-    estimate_parasitics -global_routing
+    use_clock_parasitics $clock_prefix $reports_dir {SS FF}
 }
 route_globally 5 $reports_dir/5_1_grt_congestion.rpt
 report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 \
@@ -62,6 +61,7 @@ set_kit_dont_use 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 route_globally 10 $reports_dir/5_1_grt_congestion_final.rpt
+use_clock_guides $clock_prefix
 check_placement -verbose
 global_connect
 
