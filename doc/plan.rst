@@ -602,9 +602,12 @@ it in the edge channels between the blocks' east edges and column 0's channel (r
 the east end of their common fence, so each slice's lane now has a quarter of the
 row's stretch, in the order of the columns, which took a global route of the placement
 from 726 to 266 of overflow, and of the clock stage from 863 to 106. Timing on the global
-route's parasitics is now what stops a detailed route: the clock trunk from the spine's
-centre to the taps, and column 2's register tree, read 60 to 170 ps later on routed wires
-than on the placement's estimate. A chain order grouped by clock leaf halved the hold buffers but
+route's parasitics is now what stops a detailed route. The router detoured the clock
+trunk off the spine and routed the register trees differently in each pass, so the
+clock nets are now routed alone before each full route and timed and guided on those
+routes (run ``bht_top_11_route``): hold on the stage's second route then reads -5.2 ps,
+and setup -159.9 ps, from the skew between the ingress's gated register trees and the
+lanes' free ones and from data nets that each full route detours anew. A chain order grouped by clock leaf halved the hold buffers but
 doubled the chains' wire, and was not kept. The mesh request pins stand 40 um
 past the spine, and M6 and M7 have an adjustment of 0.10, since they carry no pins at
 the top. The ingress still places where the placer leaves it, upright east of column 2:

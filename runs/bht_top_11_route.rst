@@ -107,3 +107,79 @@ on data: the worst path (``u_ingress.g_port[1].arrival_data[24]_reg`` to
 endpoints, at -127 ps, are the response egress's write pointers, reached from the
 core reset synchronizer's retiming flop through its fanout tree (data 1,140 ps). Only
 two endpoints lie below -144 ps.
+
+A second repair round on the second route (not kept)
+----------------------------------------------------
+
+A scratch session loaded the stage's database, routed it again as the stage does (the
+same 185 of overflow and the same -202.90 ps and -18,080.3 ps, so the route repeats at
+four threads), and began a second round inside the router's incremental mode, as the
+stock flow repairs: slew (104 buffers on 62 nets), then setup on 314 endpoints. Setup
+read -290.1 ps after the slew repair, and the router stopped in the setup repair with::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (545, 16) usage=65535 limit=3900
+
+``grt::read_segments`` sets up the router's nets again, so its edge usage no longer
+matches the routes that it then rips up for the repaired nets, and a count wraps below
+zero. The stage's own first repair runs the same way and did not stop, but its
+incremental routes after the clock nets' routes are read back are not reliable either:
+so the stage no longer reads segments back into the router (next section).
+
+Clock parasitics instead of clock segments
+------------------------------------------
+
+``flow/bht_top/clock_route.tcl`` now keeps, from the clock nets' own route, their
+segments and their estimated parasitics (``estimate_parasitics -global_routing
+-spef_file``, one SPEF a corner, 2,128 nets). After each full route its own estimate
+is written out the same way, each clock net's section is replaced by the first pass's,
+and the merged SPEF is read back for each corner; ``read_spef`` of the clock nets
+alone was tried first and dropped the other nets' parasitics (setup read +99.9 ps, as
+on the clock nets' route with the signals unrouted). The router keeps the state of its
+full route, so that the repairs route the nets they change incrementally and those nets
+are estimated again from the router. After the stage's last route, the clock nets'
+guides in the database are made from the first pass's segments. On a scratch copy, with
+the clock nets' SPEF read back after a full route, taps 0 and 2 read 404.8 and 402.1 ps
+against 405.9 and 403.3 ps on the clock nets' own route (389.4 and 392.0 ps on the full
+route's clock routes, with no overflow iterations).
+
+The flow's global-route stage on it (``flow/bht_top/global_route.tcl`` at commit
+``9566c5d``, run directly so that its database was kept when it stopped on its floor):
+
+============================================ ========================
+figure                                       clock parasitics merged
+============================================ ========================
+first route, overflow after five iterations  61
+setup before repair, SS                      -202.1 ps
+slew repair                                  166 buffers on 96 nets
+setup after repair (ten passes)              -77.0 ps, 157 endpoints
+hold buffers, FF                             138 (+2.0 ps)
+second route, overflow after ten iterations  168
+setup on the second route, SS                -159.9 ps
+setup TNS on the second route                -12,582.4 ps
+hold on the second route, FF                 -5.2 ps
+============================================ ========================
+
+The setup repair, now on routes that the router keeps up to date with its congestion,
+ends at -77.0 ps rather than -47.0 ps. The worst path on the second route again starts
+at the ingress (``u_ingress.g_port[1].arrival_data[7]_reg``, launched at 602.8 ps) and
+ends at the response lanes' ``lane_target[13]_reg`` (captured at 508.1 ps), with
+1,120.8 ps of data: 95 ps of the miss is skew between the ingress's gated registers and
+the lanes' registers, and the rest is data that the second route lengthened. The stage
+stopped on its floor (FLW-0801), so the top has no detailed route from it.
+
+What is left for the next runs: the skew between gated and free register trees (the
+tree builder does not balance the clock gates' branches against the free ones, 70 to
+110 ps on these paths), the data nets that each full route detours anew round the
+lanes (setup falls from -77.0 to -159.9 ps between the routes; a repair inside the
+router's incremental mode, as the stock flow does, in place of the second full route,
+has not been run), and 168 of overflow.
+
+Detailed route trial (not finished)
+-----------------------------------
+
+``flow/bht_top/route.tcl`` ran, eight threads, on the stage database of the
+``grt::read_segments`` version above (setup -202.9 ps, 185 of overflow), to learn what
+the detailed router makes of a route of this kind. Its first iteration took about 75
+minutes and left 75,051 violations (99,676 in run ``bht_top_9_route``, on a route with
+2,262 of overflow); its second iteration had not ended a further hour later, when this
+record was written. It is a trial on a database that the flow no longer makes, not a flow result.

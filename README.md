@@ -24,15 +24,17 @@ the global route of the top of run `bht_top_9_route` still overflows is in
 `runs/bht_top_grt_overflow.png` (placement) and `runs/bht_top_grt_overflow_cts.png`
 (clock stage; red: a 2 um tile twelve or more tracks short), and what is left with a
 fence for each slice's response lane in `runs/bht_top_grt_overflow_lanes_cts.png` (clock
-stage of run `bht_top_10_route`, 106 of overflow).
+stage of run `bht_top_10_route`, 106 of overflow). Run `bht_top_11_route` routes the
+clock nets alone before each full route and times them on those routes.
 
 **The design is not signed off.** `bht_slice` was hardened again in this revision so that
 the top can route across it: its own wires use M6 only over its SRAM block, and the rest
 of its M6 holds only its supply straps (run `bht_slice_10_route`; see the plan, section
 "Routing tracks"). Its whole sign-off run on this build is listed in the table below. Its
 scan wiring misses the specification's share. `bht_top` is placed on the slice's views
-and has its clock tree, but its global route still overflows, so the top has no detailed
-route, GDS or whole sign-off run yet. Every item that is not met stands in
+and has its clock tree, but its global route still overflows and misses setup by
+159.9 ps on its parasitics (run `bht_top_11_route`), so the top has no detailed route,
+GDS or whole sign-off run yet. Every item that is not met stands in
 `signoff/pending` and in the table below.
 
 The RTL is frozen at the content of commit `08182fa`, declared at commit `64f55bb` once
@@ -71,7 +73,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_8_grt` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_8_grt` | `make bist-final`, `e5b6f31` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_12_signoff`, `e0d3df9`; `bht_slice_10_signoff`, `9e63210` |
-| top global route | no overflow | 863 on the clock-stage database after five iterations, with the slice's own M6 wires as the blockages over its SRAM block (1,426 with the whole block blocked), most of it where the response egress's lanes packed the edge channels at x = 100 to 140 um; with a fence for each slice's lane 266 on the placement against 726 and 106 on its clock stage (scratch run of this revision's flow); setup on global-route parasitics -225.0 ps at SS (-239.8 ps before), from clock arrivals that read 60 to 170 ps later on routed wires | `bht_top_10_route`, `f0b5ed9` and the lane fences of this revision |
+| top global route | no overflow | 168 after the global-route stage's second route (61 after its first), with the clock nets routed alone first and timed on those routes; setup on global-route parasitics -159.9 ps at SS (TNS -12,582.4 ps), hold -5.2 ps at FF, so the stage stops on its floor of -30 ps and the top has no detailed route; the worst paths run from the ingress's gated registers to the response lanes (about 95 ps of skew between gated and free register trees) | `bht_top_11_route`, `9566c5d` |
 
 ## Building
 
