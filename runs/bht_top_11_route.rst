@@ -181,5 +181,5 @@ Detailed route trial (not finished)
 ``grt::read_segments`` version above (setup -202.9 ps, 185 of overflow), to learn what
 the detailed router makes of a route of this kind. Its first iteration took about 75
 minutes and left 75,051 violations (99,676 in run ``bht_top_9_route``, on a route with
-2,262 of overflow); its second iteration had not ended a further hour later, when this
-record was written. It is a trial on a database that the flow no longer makes, not a flow result.
+2,262 of overflow); its second iteration took about 80 minutes more and left 31,478.
+The run went on past this record. It is a trial on a database that the flow no longer makes, not a flow result.

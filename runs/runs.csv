@@ -25,4 +25,4 @@ bht_slice_12_signoff,e0d3df9,bht_slice,6_final,3.5,0.0,3.4,0,0,3901.1,53.2,"SIGN
 bht_top_10_route,f0b5ed9,bht_top,4_cts,-19.9,-33.2,2.0,863,,,84.8,"slice M6 wires over the SRAM block as blockages in place of the whole block: 879 against 1426 on the clock stage of 03ee0e9; clock stage from an empty build: 1235 and 67 hold buffers, first global route 863 (16.7 min); on global-route parasitics setup -239.8 ps and hold -57.4 ps, launch clocks later on routed wires; setup repair at global route not finished in 30 min; a fence for each slice's lane: placement route 266 against 726, placed setup -7.0 ps"
 bht_top_10_route,910d660,bht_top,4_cts,-6.6,,0.7,106,,,,"a fence for each slice's lane, clock stage in a scratch folder: 1420 and 50 hold buffers, first global route 106 (7.7 min); on global-route parasitics setup -225.0 ps and hold -29.4 ps; the trunk from the spine centre and column 2's register tree read 60 to 170 ps later on routed wires"
 bht_top_11_route,496c785,bht_top,5_1_grt,-202.9,-18080.3,-1.3,185,,,,"clock nets routed alone first and their segments read back into the router: clock arrivals repeat between the stage's routes (hold -1.3 ps against -67.1 ps with only the trunk straightened, setup -225.9 ps); setup repair -185.9 to -47.0 ps on the first route; stopped on the stage's floor; an incremental repair after the read-back stopped with GRT-0228"
-bht_top_11_route,9566c5d,bht_top,5_1_grt,-159.9,-12582.4,-5.2,168,,,,"clock nets timed on their own route by merged SPEF; first route 61 overflow, setup repair -202.1 to -77.0 ps, 138 hold buffers; second route 168 overflow; stopped on the stage's floor; worst path ingress to response lanes with 95 ps of gated-against-free skew; detailed-route trial on the 496c785 stage database: 75051 violations after its first iteration, not finished"
+bht_top_11_route,9566c5d,bht_top,5_1_grt,-159.9,-12582.4,-5.2,168,,,,"clock nets timed on their own route by merged SPEF; first route 61 overflow, setup repair -202.1 to -77.0 ps, 138 hold buffers; second route 168 overflow; stopped on the stage's floor; worst path ingress to response lanes with 95 ps of gated-against-free skew; detailed-route trial on the 496c785 stage database: 75051 violations after its first iteration and 31478 after its second, not finished"
