@@ -6,13 +6,16 @@ design = "designs/bht_top.json"
 patience = 4
 
 # The slice's views; an early run may name another folder by -D slice_views=...
+# The top's final database and GDS lie in top_final, which a run on a
+# scratch build may name by -D top_final=...
 [vars]
 slice_views = "build/bht_slice/views"
+top_final = "build/bht_top"
 
 [files]
 synth = "build/bht_top/1_synth.v"
-odb = "build/bht_top/6_final.odb"
-gds = "build/bht_top/6_final.gds"
+odb = "$top_final/6_final.odb"
+gds = "$top_final/6_final.gds"
 
 # MODES
 # Each mode file sets the period and the case analysis, and then reads the

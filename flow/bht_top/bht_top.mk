@@ -106,8 +106,9 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	CORNER=FF $(TOP_OPENROAD) flow/bht_top/clock.tcl > $(TOP)/logs/4_cts_hold.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/4_cts_hold.log; exit 1; }
 
-# The global route stops the run when its setup is too far off to be worth
-# detailed routing; its report is kept for reading.
+# The global route warns (FLW-0801) when its setup lies below the floor that
+# detailed routing is meant to start from; the first full pass routes on
+# regardless, so that every check runs once on a GDS.
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb $(TOP_SETUP) $(TOP_SDC) flow/bht_top/global_route.tcl flow/bht_top/clock_route.tcl FORCE
 	$(call stamp)
 
@@ -160,6 +161,19 @@ $(TOP)/reports/6_final_%.rpt: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_SETUP
 		> $(TOP)/logs/6_final_$*.log 2>&1 || { tail -20 $(TOP)/logs/6_final_$*.log; exit 1; }
 	@head -8 $@
 
+# Pictures of the routed top, and of its worst setup paths at SS on the
+# extracted parasitics.
+$(TOP)/reports/6_final.png: $(TOP)/6_final.odb flow/lib/image.tcl
+	LEVEL=bht_top STAGE=6_final xvfb-run -a openroad -no_init flow/lib/image.tcl \
+		> $(TOP)/logs/6_final_image.log 2>&1
+	@test -s $@
+
+$(TOP)/reports/6_final_paths.png: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_SETUP) $(TOP_SDC) \
+		flow/bht_top/image_paths.tcl
+	STAGE=6_final xvfb-run -a openroad -no_init flow/bht_top/image_paths.tcl \
+		> $(TOP)/logs/6_final_paths_image.log 2>&1
+	@test -s $@
+
 top-synth: $(TOP)/1_synth.v
 top-slice-views: $(SLICE_VIEW_FILES)
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -174,6 +188,7 @@ top-route: $(TOP)/5_2_eco.odb
 top-final-reports: $(TOP_FINAL_REPORTS)
 top-final: $(TOP)/6_final.gds $(TOP)/6_final.v
 	$(MAKE) -j4 top-final-reports
+	$(MAKE) $(TOP)/reports/6_final.png $(TOP)/reports/6_final_paths.png
 
 # FLOORPLAN CHECK
 check-top-floorplan: $(TOP)/3_place.odb

@@ -86,13 +86,16 @@ proc spef_nets {file} {
 }
 
 # After a full route: its estimated parasitics with each clock net's taken
-# from the first pass, read back corner by corner. Returns how many nets
-# were replaced in each corner.
-proc use_clock_parasitics {prefix work_dir corners} {
+# from the first pass, but for the nets named in the dict skip, read back
+# corner by corner. Returns how many nets were replaced in each corner.
+proc use_clock_parasitics {prefix work_dir corners {skip {}}} {
     set full $work_dir/grt_full
     estimate_parasitics -global_routing -spef_file $full.spef
     foreach corner $corners {
         set clock_nets [spef_nets ${prefix}_$corner.spef]
+        foreach name [dict keys $skip] {
+            dict unset clock_nets $name
+        }
         set in [open ${full}_$corner.spef]
         set merged $work_dir/grt_merged_$corner.spef
         set out [open $merged w]
@@ -191,9 +194,13 @@ proc segment_tile_size {routes} {
     return $tile
 }
 
-# The clock nets' guides in the database from the first pass's segments.
-proc use_clock_guides {prefix} {
+# The clock nets' guides in the database from the first pass's segments,
+# but for the nets named in the dict skip.
+proc use_clock_guides {prefix {skip {}}} {
     set clock_routes [read_segment_file ${prefix}_segments.txt]
+    foreach name [dict keys $skip] {
+        dict unset clock_routes $name
+    }
     set tile [segment_tile_size $clock_routes]
     set block [ord::get_db_block]
     dict for {name segs} $clock_routes {

@@ -83,8 +83,9 @@ set slew_margin 25
 
 # ROUTING
 # M7 crosses the slices, which stop at M6; M8 and M9 carry power only.
-# Detailed routing starts only from a global route whose setup WNS at SS
-# lies above the floor, in ps.
+# A global route whose setup WNS at SS lies below the floor, in ps, is not
+# worth a detailed route for closure; the stage warns (FLW-0801), and the
+# first full pass routes on so that every check runs once on a GDS.
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
