@@ -605,9 +605,12 @@ from 726 to 266 of overflow, and of the clock stage from 863 to 106. Timing on t
 route's parasitics is now what stops a detailed route. The router detoured the clock
 trunk off the spine and routed the register trees differently in each pass, so the
 clock nets are now routed alone before each full route and timed and guided on those
-routes (run ``bht_top_11_route``): hold on the stage's second route then reads -5.2 ps,
-and setup -159.9 ps, from the skew between the ingress's gated register trees and the
-lanes' free ones and from data nets that each full route detours anew. A chain order grouped by clock leaf halved the hold buffers but
+routes (run ``bht_top_11_route``). A second full route after the repair detoured the
+data nets anew (setup -159.9 ps), so the repair and its legalization now run inside the
+router's incremental mode, with the cells on clock nets held in place, and the stage
+ends at -55.6 ps (TNS -1,289 ps) and +2.0 ps of hold (run ``bht_top_12_route``). Its
+worst paths run from an ingress register under column 0's register tree to registers
+under column 2's, whose clock paths part below the spine's third trunk buffer. A chain order grouped by clock leaf halved the hold buffers but
 doubled the chains' wire, and was not kept. The mesh request pins stand 40 um
 past the spine, and M6 and M7 have an adjustment of 0.10, since they carry no pins at
 the top. The ingress still places where the placer leaves it, upright east of column 2:

@@ -84,4 +84,92 @@ again.
 Detailed route, first pass
 --------------------------
 
-(Figures below are filled in as the route ends.)
+The route stage (``flow/bht_top/route.tcl`` of commit ``7e97dea``) ran directly, on eight
+threads, on the global-route stage database of commit ``9566c5d``; the router stops after
+its fourth iteration (``-droute_end_iter 3``), since at the top each of its first
+iterations takes about an hour. Tool lines, ``build/bht_top/logs/5_route.log``:
+
+============================== ============ ========== ===========
+step                           elapsed      violations peak memory
+============================== ============ ========== ===========
+pin access                     13 min                  1.2 GB
+iteration 0                    62 min       76,215     23.5 GB
+iteration 1                    78 min       31,316     24.5 GB
+iteration 2                    45 min       28,737
+iteration 3                    63 min       16,729
+whole route, with fill         4 h 23 min
+============================== ============ ========== ===========
+
+After iteration 3 (``DRT-0199``), by layer: M2 5,149, M3 4,309, M4 4,076, V3 783, V4 491,
+M5 1,364, M6 305, the rest under 200 each; by kind, eolKeepOut 7,247, shorts 4,228 (M2
+1,793, M3 1,026, M4 912), metal spacing 2,089, cut spacing 1,278, end-of-line 1,548.
+Wire 1,000,705 um (M2 144,157, M3 182,097, M4 225,442, M5 94,771, M6 242,017, M7
+112,218), 913,764 vias, 69,736 fill cells. The top has 51,705 cells (39.7% LVT, 54.3%
+RVT, 5.9% SLVT) at 84.7% of its channel area. Iteration 2 took the violations only from
+31,316 to 28,737: most of them stay on M2 to M4 in the channels' cell rows, where the
+placement is densest, so the next pass needs more room for the low layers there rather
+than more iterations.
+
+Final database, netlist and GDS, without the ECO stage
+------------------------------------------------------
+
+``flow/bht_top/final.tcl`` ran in a scratch folder on the route stage's database as the
+ECO stage's output (the ECO stage did not run: its repair and routing would have taken
+longer than the session had left), and the GDS was streamed with the same KLayout call as
+the make rule, with the slice's GDS. Extraction took under two minutes (53,172 nets);
+the stream reported no orphan cell and no missing via. This is the top's first GDS; it
+is dirty (16,729 router violations, shorts among them), and no sign-off run has read it.
+
+Timing on the extracted parasitics, one mode and corner a session with the slices' SS
+and FF views (``flow/bht_top/final.tcl``):
+
+========== ============ ============= =========== ============
+mode       setup SS     setup FF      hold SS     hold FF
+========== ============ ============= =========== ============
+func       -247.0 ps    +106.3 ps     -15.2 ps    -17.1 ps
+capture    -247.0 ps    +168.6 ps     -15.2 ps    -17.1 ps
+bist       -247.0 ps    +106.3 ps     -15.2 ps    -17.1 ps
+shift      +795.3 ps    +956.5 ps     -390.8 ps   -321.7 ps
+jtag       -247.0 ps    +106.3 ps     -15.2 ps    -17.1 ps
+========== ============ ============= =========== ============
+
+(TNS at SS: func -35,654 ps, capture -25,398 ps, bist -35,331 ps; hold TNS at FF -1,098 ps
+in func.) Setup is 87 ps worse than on the stage's global-route parasitics (-159.9 ps):
+the worst paths run from ``lane_valid[0]_reg`` (launch clock 668.9 ps) to ``lane_target``
+registers (553.9 to 569.8 ps), with 1,257 ps of data path, on wires that the detailed
+router detoured round the congestion. In shift mode the worst hold paths run from
+``axi_clk`` registers of ``u_axi_regs`` to ``clk`` registers on the same chain
+(``u_axi_regs.scratch[31]_reg`` to ``clear_reg/SI``, -390.8 ps at SS): the report gives
+``axi_clk`` a clock network delay of 0.1 ps in that mode, against 637.2 ps for the
+capture's ``clk``. Whether the shift mode's ``axi_clk`` is defined where its latency is
+lost, or the chain crossing lacks a lockup latch there, was not settled in this run; it
+is listed as a miss.
+
+Own checks on this final netlist and SPEF with the slice's final files
+(``make clock-insertion``):
+
+======================= ============= ============= ============= ===========
+figure                  SS            TT            FF            limit
+======================= ============= ============= ============= ===========
+``clk`` insertion       676.0 ps      540.8 ps      464.3 ps      600 ps
+``clk`` skew            138.1 ps      109.5 ps      93.7 ps       100 ps
+``axi_clk`` insertion   648.8 ps      516.0 ps      440.8 ps      710 ps
+======================= ============= ============= ============= ===========
+
+The latest ``clk`` sink is an SRAM clock pin in slice 5 and the earliest a register of
+``u_mem_stage_1_3`` (51,584 sinks). The check's parasitics item fails: two nets are only
+partly annotated, as the route has opens.
+
+Pictures: ``runs/bht_top_route.png`` (the routed top, supply straps hidden) and
+``runs/bht_top_route_paths.png`` (the worst setup paths at SS on the extracted
+parasitics), drawn by ``flow/lib/image.tcl`` and ``flow/bht_top/image_paths.tcl`` and
+reduced with ImageMagick's ``convert -resize -colors 64``.
+
+Next
+----
+
+- Run the committed global-route stage in the flow and route it: it starts 104 ps better
+  in setup than the database routed here.
+- Give the channels' low layers more room before the detailed route (the violations stay
+  on M2 to M4 in the densest rows).
+- Find why ``axi_clk`` has no latency in the shift mode's reports.

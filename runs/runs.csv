@@ -26,3 +26,5 @@ bht_top_10_route,f0b5ed9,bht_top,4_cts,-19.9,-33.2,2.0,863,,,84.8,"slice M6 wire
 bht_top_10_route,910d660,bht_top,4_cts,-6.6,,0.7,106,,,,"a fence for each slice's lane, clock stage in a scratch folder: 1420 and 50 hold buffers, first global route 106 (7.7 min); on global-route parasitics setup -225.0 ps and hold -29.4 ps; the trunk from the spine centre and column 2's register tree read 60 to 170 ps later on routed wires"
 bht_top_11_route,496c785,bht_top,5_1_grt,-202.9,-18080.3,-1.3,185,,,,"clock nets routed alone first and their segments read back into the router: clock arrivals repeat between the stage's routes (hold -1.3 ps against -67.1 ps with only the trunk straightened, setup -225.9 ps); setup repair -185.9 to -47.0 ps on the first route; stopped on the stage's floor; an incremental repair after the read-back stopped with GRT-0228"
 bht_top_11_route,9566c5d,bht_top,5_1_grt,-159.9,-12582.4,-5.2,168,,,,"clock nets timed on their own route by merged SPEF; first route 61 overflow, setup repair -202.1 to -77.0 ps, 138 hold buffers; second route 168 overflow; stopped on the stage's floor; worst path ingress to response lanes with 95 ps of gated-against-free skew; detailed-route trial on the 496c785 stage database: 75051 violations after its first iteration and 31478 after its second, not finished"
+bht_top_12_route,ed72960,bht_top,5_1_grt,-55.6,-1289.0,2.0,,,,,"repair and legalization inside the router's incremental mode, two rounds, cells on clock nets held in place unless resized; first route 61 overflow, the incremental mode counts none but warns of congestion (GRT-0115); scratch run of the stage, not routed"
+bht_top_12_route,7e97dea,bht_top,5_route,-247.0,-35654.4,-17.1,,16729,,84.7,"first detailed route, on the global-route stage of 9566c5d, stopped after iteration 3 (76215, 31316, 28737, 16729 violations; 4 h 23 min on eight threads); final database and GDS in a scratch folder without the ECO stage; setup at SS and hold at FF on extracted parasitics in func; shift mode hold -390.8 ps at SS"

@@ -25,16 +25,23 @@ the global route of the top of run `bht_top_9_route` still overflows is in
 (clock stage; red: a 2 um tile twelve or more tracks short), and what is left with a
 fence for each slice's response lane in `runs/bht_top_grt_overflow_lanes_cts.png` (clock
 stage of run `bht_top_10_route`, 106 of overflow). Run `bht_top_11_route` routes the
-clock nets alone before each full route and times them on those routes.
+clock nets alone before each full route and times them on those routes. The top's first
+detailed route, still dirty, is in `runs/bht_top_route.png`, and its worst setup paths
+on the extracted parasitics in `runs/bht_top_route_paths.png` (run `bht_top_12_route`).
 
 **The design is not signed off.** `bht_slice` was hardened again in this revision so that
 the top can route across it: its own wires use M6 only over its SRAM block, and the rest
 of its M6 holds only its supply straps (run `bht_slice_10_route`; see the plan, section
 "Routing tracks"). Its whole sign-off run on this build is listed in the table below. Its
 scan wiring misses the specification's share. `bht_top` is placed on the slice's views
-and has its clock tree, but its global route still overflows and misses setup by
-159.9 ps on its parasitics (run `bht_top_11_route`), so the top has no detailed route,
-GDS or whole sign-off run yet. Every item that is not met stands in
+and has its clock tree. Its first detailed route (run `bht_top_12_route`, on the
+global-route stage of commit `9566c5d`) stopped, as the flow sets, after four iterations
+with 16,729 router violations, and its GDS was streamed from it without the ECO stage, in
+a scratch build: that GDS is dirty, misses setup by 247.0 ps at SS on its extracted
+parasitics, and no sign-off run has read it. The flow's global-route stage has since been
+changed to repair inside the router's incremental mode and now ends at -55.6 ps (commit
+`ed72960`), but that stage has not been routed yet. So the top has no clean route, no
+clean GDS and no whole sign-off run. Every item that is not met stands in
 `signoff/pending` and in the table below.
 
 The RTL is frozen at the content of commit `08182fa`, declared at commit `64f55bb` once
@@ -63,7 +70,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | core clock, slice, routed | 1.111 ns at every corner | setup +3.5 ps, hold +3.4 ps, every mode | `bht_slice_10_signoff`, `9e63210` |
 | core clock, top, placed | -56 ps (5%) at placement | -4.9 ps setup at placement; after the tree -19.5 ps setup, +7.9 ps hold at FF | `bht_top_8_grt`, `e5b6f31` |
 | clock slew at the slice's registers | at most 60 ps at TT | 58.52 ps | `bht_slice_10_signoff`, `9e63210` |
-| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | slice tree 190 ps mean at SS; top tree 548.1 ps mean at SS (`axi_clk` 449.8 ps), latest register 669.6 ps with the 5% late derate (631.6 ps in `bht_top_7_grt`); flat skew 139.8 ps at SS on an earlier tree without the top's wire parasitics, so not final | `bht_slice_10_signoff`; `bht_top_8_grt`, `e5b6f31`; skew `bht_top_5_cts` |
+| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | flat through both levels on the dirty first route, extracted: `clk` 676.0 ps at SS (540.8 ps at TT, 464.3 ps at FF), skew 138.1 ps at SS, 109.5 ps at TT, 93.7 ps at FF; `axi_clk` 648.8 ps at SS; slice tree 190 ps mean at SS | `make clock-insertion` on `bht_top_12_route`; `bht_slice_10_signoff` |
 | SLVT share | at most 32% per level | slice 0.5%, top 3.1% placed | `bht_slice_10_signoff`; `bht_top_8_grt` |
 | partition utilization | 53% | 53.2% routed | `bht_slice_10_signoff` |
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place`; the same floorplan since |
@@ -73,7 +80,9 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_8_grt` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_8_grt` | `make bist-final`, `e5b6f31` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_12_signoff`, `e0d3df9`; `bht_slice_10_signoff`, `9e63210` |
-| top global route | no overflow | 168 after the global-route stage's second route (61 after its first), with the clock nets routed alone first and timed on those routes; setup on global-route parasitics -159.9 ps at SS (TNS -12,582.4 ps), hold -5.2 ps at FF, so the stage stops on its floor of -30 ps and the top has no detailed route; the worst paths run from the ingress's gated registers to the response lanes (about 95 ps of skew between gated and free register trees) | `bht_top_11_route`, `9566c5d` |
+| top global route | no overflow | 61 after the stage's first route; its repair now runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -55.6 ps at SS (TNS -1,289.0 ps), hold +2.0 ps at FF (scratch run; -159.9 ps, -5.2 ps and 168 of overflow with the second full route of `9566c5d`) | `bht_top_12_route`, `ed72960` |
+| top detailed route | no violation | 16,729 router violations after four iterations (4,228 shorts, most on M2 to M4), 4 h 23 min on eight threads, on the global-route stage of `9566c5d` | `bht_top_12_route`, `7e97dea` |
+| core clock, top, routed | 1.111 ns at every corner | on the dirty route, extracted: setup -247.0 ps at SS (func, TNS -35,654 ps), +106.3 ps at FF; hold -15.2 ps at SS, -17.1 ps at FF; shift mode hold -390.8 ps at SS (axi_clk to clk on the chains) | `bht_top_12_route`, scratch final without the ECO stage |
 
 ## Building
 
