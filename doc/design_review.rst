@@ -23,9 +23,9 @@ missing. The statuses rest on these runs:
   flags before done. None of the three was proved equivalent by the check.
 - Both Murphi models passed every property with claims on commit ``791a689``.
 - The four-state simulation and the workload at 24 and 48 entries ran on the RTL.
-- The slice passed its whole sign-off run, the crossings check included. The top is
-  placed and has its clock tree, but it is not routed, so its crossings, gate-level and
-  whole sign-off checks have not run.
+- The slice passed its whole sign-off run, the crossings check included. The top has
+  only a dirty first detailed route (run ``bht_top_12_route``), which no sign-off run has
+  read, so its crossings, gate-level and whole sign-off checks have not run.
 
 .. list-table::
    :header-rows: 1

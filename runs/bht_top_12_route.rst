@@ -160,6 +160,37 @@ The latest ``clk`` sink is an SRAM clock pin in slice 5 and the earliest a regis
 ``u_mem_stage_1_3`` (51,584 sinks). The check's parasitics item fails: two nets are only
 partly annotated, as the route has opens.
 
+Flat timing of both levels' final netlists with every slice's SPEF (``make flat-timing``,
+OpenSTA, one mode and corner a session):
+
+========== ============ ============= =========== ============
+mode       setup SS     setup FF      hold SS     hold FF
+========== ============ ============= =========== ============
+func       -365.8 ps    -46.7 ps      -12.7 ps    -15.3 ps
+capture    -365.8 ps    -46.7 ps      -12.7 ps    -15.3 ps
+bist       -365.8 ps    -46.7 ps      -12.7 ps    -15.3 ps
+shift      +795.3 ps    +956.5 ps     -9.5 ps     -14.4 ps
+jtag       -365.8 ps    -46.7 ps      -12.7 ps    -15.3 ps
+========== ============ ============= =========== ============
+
+The worst setup path at both corners runs from the top's ``dealloc_tag[9]_reg`` into
+slice 1 (``u_slice_1/dealloc0_tag[9]_reg/D``), a path that the top's own reports, which
+see the slice through its timing view, do not show as worst; a setup miss at FF points
+to a very long or open route on that net, as two nets of the route are only partly
+annotated. The worst hold path runs from the input ``mesh_req1_data[68]`` to
+``u_ingress.g_port[1].arrival_data[68]_reg``. Flat timing reads the shift mode's hold at
+-9.5 ps at SS, not the -390.8 ps of the top's own report, which points at the way the
+top's session defines ``axi_clk`` in that mode rather than at the chains.
+
+``make slvt-share-top``: 3,065 of 51,707 cells SLVT, 5.9%, passes (at most 32%).
+``make scan-wiring-top``: 68,491 um of the 1,000,705 um of routed signal wire lies on scan
+nets, 6.84% against 4% (14,986 scan nets, 13,223 of them shared with other loads); it
+fails.
+
+``make scan-shift-top`` on this top netlist with the routed slice netlist of run
+``bht_slice_10_signoff``: all eight chains (6,441 and 6,442 flops) pass, zeros, ones and
+random patterns intact (254 s).
+
 Pictures: ``runs/bht_top_route.png`` (the routed top, supply straps hidden) and
 ``runs/bht_top_route_paths.png`` (the worst setup paths at SS on the extracted
 parasitics), drawn by ``flow/lib/image.tcl`` and ``flow/bht_top/image_paths.tcl`` and

@@ -71,18 +71,18 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | core clock, top, placed | -56 ps (5%) at placement | -4.9 ps setup at placement; after the tree -19.5 ps setup, +7.9 ps hold at FF | `bht_top_8_grt`, `e5b6f31` |
 | clock slew at the slice's registers | at most 60 ps at TT | 58.52 ps | `bht_slice_10_signoff`, `9e63210` |
 | clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | flat through both levels on the dirty first route, extracted: `clk` 676.0 ps at SS (540.8 ps at TT, 464.3 ps at FF), skew 138.1 ps at SS, 109.5 ps at TT, 93.7 ps at FF; `axi_clk` 648.8 ps at SS; slice tree 190 ps mean at SS | `make clock-insertion` on `bht_top_12_route`; `bht_slice_10_signoff` |
-| SLVT share | at most 32% per level | slice 0.5%, top 3.1% placed | `bht_slice_10_signoff`; `bht_top_8_grt` |
+| SLVT share | at most 32% per level | slice 0.5%, top 5.9% on its dirty first route | `bht_slice_10_signoff`; `make slvt-share-top` on `bht_top_12_route` |
 | partition utilization | 53% | 53.2% routed | `bht_slice_10_signoff` |
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place`; the same floorplan since |
 | static IR drop, slice | 0.4% at the analysed load | 0.30% | `bht_slice_10_signoff` |
 | static IR drop, top | 2.0% at the analysed load | estimate 2.26% (VDD) and 1.87% (VSS) on the placed top | `bht_top_8_grt`, estimate |
-| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_10_signoff`, `make scan-shift-top` on the clock-stage netlist of `bht_top_8_grt` with it, `e5b6f31` |
-| scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top not routed | `make check-slice-final` on `bht_slice_10_signoff`; `bht_top_8_grt` |
+| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_10_signoff`; `make scan-shift-top` on the netlist of the top's dirty first route (`bht_top_12_route`) with it |
+| scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.84% on its dirty first route | `make check-slice-final` on `bht_slice_10_signoff`; `make scan-wiring-top` on `bht_top_12_route` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_8_grt` | `make bist-final`, `e5b6f31` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_12_signoff`, `e0d3df9`; `bht_slice_10_signoff`, `9e63210` |
 | top global route | no overflow | 61 after the stage's first route; its repair now runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -55.6 ps at SS (TNS -1,289.0 ps), hold +2.0 ps at FF (scratch run; -159.9 ps, -5.2 ps and 168 of overflow with the second full route of `9566c5d`) | `bht_top_12_route`, `ed72960` |
 | top detailed route | no violation | 16,729 router violations after four iterations (4,228 shorts, most on M2 to M4), 4 h 23 min on eight threads, on the global-route stage of `9566c5d` | `bht_top_12_route`, `7e97dea` |
-| core clock, top, routed | 1.111 ns at every corner | on the dirty route, extracted: setup -247.0 ps at SS (func, TNS -35,654 ps), +106.3 ps at FF; hold -15.2 ps at SS, -17.1 ps at FF; shift mode hold -390.8 ps at SS (axi_clk to clk on the chains) | `bht_top_12_route`, scratch final without the ECO stage |
+| core clock, top, routed | 1.111 ns at every corner | on the dirty route, extracted: setup -247.0 ps at SS (func, TNS -35,654 ps), +106.3 ps at FF; hold -15.2 ps at SS, -17.1 ps at FF; shift mode hold -390.8 ps at SS (axi_clk to clk on the chains; flat timing reads -9.5 ps there). Flat through both levels with every slice's SPEF: setup -365.8 ps at SS and -46.7 ps at FF (into slice 1), hold -12.7 ps at SS and -15.3 ps at FF | `bht_top_12_route`, scratch final without the ECO stage; `make flat-timing` |
 
 ## Building
 
