@@ -191,6 +191,10 @@ fails.
 ``bht_slice_10_signoff``: all eight chains (6,441 and 6,442 flops) pass, zeros, ones and
 random patterns intact (254 s).
 
+``make bist-final`` on the same two netlists: March C- through the TAP ends after 3,687
+cycles with no fail flag, and with one SRAM's read data at fault flags only that SRAM
+(``00400000``); 652 s, most of it the build.
+
 Pictures: ``runs/bht_top_route.png`` (the routed top, supply straps hidden) and
 ``runs/bht_top_route_paths.png`` (the worst setup paths at SS on the extracted
 parasitics), drawn by ``flow/lib/image.tcl`` and ``flow/bht_top/image_paths.tcl`` and

@@ -78,7 +78,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | static IR drop, top | 2.0% at the analysed load | estimate 2.26% (VDD) and 1.87% (VSS) on the placed top | `bht_top_8_grt`, estimate |
 | scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_10_signoff`; `make scan-shift-top` on the netlist of the top's dirty first route (`bht_top_12_route`) with it |
 | scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.84% on its dirty first route | `make check-slice-final` on `bht_slice_10_signoff`; `make scan-wiring-top` on `bht_top_12_route` |
-| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the clock-stage top of `bht_top_8_grt` | `make bist-final`, `e5b6f31` |
+| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the netlist of the top's dirty first route | `make bist-final` on `bht_top_12_route` |
 | sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top not run beyond the early and function checks | `bht_slice_12_signoff`, `e0d3df9`; `bht_slice_10_signoff`, `9e63210` |
 | top global route | no overflow | 61 after the stage's first route; its repair now runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -55.6 ps at SS (TNS -1,289.0 ps), hold +2.0 ps at FF (scratch run; -159.9 ps, -5.2 ps and 168 of overflow with the second full route of `9566c5d`) | `bht_top_12_route`, `ed72960` |
 | top detailed route | no violation | 16,729 router violations after four iterations (4,228 shorts, most on M2 to M4), 4 h 23 min on eight threads, on the global-route stage of `9566c5d` | `bht_top_12_route`, `7e97dea` |
