@@ -106,9 +106,9 @@ M5 1,364, M6 305, the rest under 200 each; by kind, eolKeepOut 7,247, shorts 4,2
 Wire 1,000,705 um (M2 144,157, M3 182,097, M4 225,442, M5 94,771, M6 242,017, M7
 112,218), 913,764 vias, 69,736 fill cells. The top has 51,705 cells (39.7% LVT, 54.3%
 RVT, 5.9% SLVT) at 84.7% of its channel area. Iteration 2 took the violations only from
-31,316 to 28,737: most of them stay on M2 to M4 in the channels' cell rows, where the
-placement is densest, so the next pass needs more room for the low layers there rather
-than more iterations.
+31,316 to 28,737, and most of them stay on M2 to M4, the layers nearest the cells' pins,
+which points at crowding of the low layers at 84.7% utilization rather than at too few
+iterations. Where in the channels they lie was not mapped in this run.
 
 Final database, netlist and GDS, without the ECO stage
 ------------------------------------------------------
@@ -205,6 +205,6 @@ Next
 
 - Run the committed global-route stage in the flow and route it: it starts 104 ps better
   in setup than the database routed here.
-- Give the channels' low layers more room before the detailed route (the violations stay
-  on M2 to M4 in the densest rows).
+- Map where the violations lie, and give the channels' low layers more room there
+  before the detailed route.
 - Find why ``axi_clk`` has no latency in the shift mode's reports.
