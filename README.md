@@ -41,7 +41,10 @@ a scratch build. A first sign-off run of the top read that dirty layout (run
 `bht_top_12_signoff`: every check of the logic, layout, timing and project groups, the
 layout-versus-GDS check and the gate-level bench; the kit's DRC deck on its own): 14
 checks pass, IR drop among them (1.45% on VDD), and every miss is listed under `bht_top:`
-in `signoff/pending` with its cause. The run found two faults of the flow, both fixed in
+in `signoff/pending` with its cause. A second detailed route, of the global-route stage
+whose repair runs in the router's incremental mode (run `bht_top_13_route`), left 19,300
+router violations in the same hot spot, and a sign-off run of every check but DRC on its
+scratch final passed 19 checks. The first run found two faults of the flow, both fixed in
 the flow since (the second takes effect at the next placement): the final netlist wrote three constant outputs as aliases of `scan_out[0]`,
 and timing repair had merged a branch of the scan enable's tree into one of 140 loads
 (3.2 ns of slew). So the top has no clean route, no clean GDS and no passing sign-off
@@ -74,19 +77,19 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | core clock, slice, routed | 1.111 ns at every corner | setup +3.5 ps, hold +3.4 ps, every mode | `bht_slice_10_signoff`, `9e63210` |
 | core clock, top, placed | -56 ps (5%) at placement | -4.9 ps setup at placement; after the tree -19.5 ps setup, +7.9 ps hold at FF | `bht_top_8_grt`, `e5b6f31` |
 | clock slew at the slice's registers | at most 60 ps at TT | 58.52 ps | `bht_slice_10_signoff`, `9e63210` |
-| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | flat through both levels on the dirty first route, extracted: `clk` 676.0 ps at SS (540.8 ps at TT, 464.3 ps at FF), skew 138.1 ps at SS, 109.5 ps at TT, 93.7 ps at FF; `axi_clk` 648.8 ps at SS; slice tree 190 ps mean at SS | `make clock-insertion` on `bht_top_12_route`; `bht_slice_10_signoff` |
-| SLVT share | at most 32% per level | slice 0.5%, top 5.9% on its dirty first route | `bht_slice_10_signoff`; `make slvt-share-top` on `bht_top_12_route` |
+| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | flat through both levels on the dirty second route, extracted: `clk` 676.0 ps at SS (541.0 ps at TT, 464.3 ps at FF), skew 140.3 ps at SS, 111.9 ps at TT, 95.9 ps at FF; `axi_clk` 642.8 ps at SS; slice tree 190 ps mean at SS | `make clock-insertion` on `bht_top_13_route`, `6e520fc`; `bht_slice_10_signoff` |
+| SLVT share | at most 32% per level | slice 0.5%, top 6.4% on its dirty second route | `bht_slice_10_signoff`; `make slvt-share-top` on `bht_top_13_route` |
 | partition utilization | 53% | 53.2% routed | `bht_slice_10_signoff` |
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place`; the same floorplan since |
 | static IR drop, slice | 0.4% at the analysed load | 0.30% | `bht_slice_10_signoff` |
 | static IR drop, top | 2.0% at the analysed load | 1.45% (VDD) and 1.33% (VSS) on the dirty first route; own check at 1.25 times the heavier load 1.89% and 1.87% against 2.5% | `bht_top_12_signoff`, `885a8ab` (ir check); `make ir-scaled` with its power, `f3b75d9` |
-| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_10_signoff`; `make scan-shift-top` on the netlist of the top's dirty first route (`bht_top_12_route`) with it |
-| scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.84% on its dirty first route | `make check-slice-final` on `bht_slice_10_signoff`; `make scan-wiring-top` on `bht_top_12_route` |
-| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the netlist of the top's dirty first route | `make bist-final` on `bht_top_12_route` |
-| sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top SIGNOFF FAIL on its dirty first route: 14 checks pass, 11 fail (every miss in `signoff/pending`), DRC run on its own; design, bench, coverage and mutants not in that run | `bht_slice_12_signoff`, `e0d3df9`; `bht_top_12_signoff`, `885a8ab` |
+| scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_10_signoff`; `make scan-shift-top` on the netlist of the top's dirty second route (`bht_top_13_route`) with it |
+| scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.86% on its dirty second route | `make check-slice-final` on `bht_slice_10_signoff`; `make scan-wiring-top` on `bht_top_13_route` |
+| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the netlist of the top's dirty second route | `make bist-final` on `bht_top_13_route` |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top SIGNOFF FAIL on its dirty second route: 19 checks pass (every check but `drc` run; routing, lvs, slack, clocks, electrical and structure among the misses, each in `signoff/pending`); on the first route the kit's DRC deck read 62,689 markers in 236 of 1,176 windows | `bht_slice_12_signoff`, `e0d3df9`; `bht_top_13_route`; `bht_top_12_signoff`, `885a8ab` (drc) |
 | top global route | no overflow | 61 after the stage's first route; its repair now runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -55.6 ps at SS (TNS -1,289.0 ps), hold +2.0 ps at FF (scratch run; -159.9 ps, -5.2 ps and 168 of overflow with the second full route of `9566c5d`) | `bht_top_12_route`, `ed72960` |
-| top detailed route | no violation | 16,729 router violations after four iterations (4,228 shorts, most on M2 to M4), 4 h 23 min on eight threads, on the global-route stage of `9566c5d` | `bht_top_12_route`, `7e97dea` |
-| core clock, top, routed | 1.111 ns at every corner | on the dirty route, extracted: setup -247.0 ps at SS (func, TNS -35,654 ps), +106.3 ps at FF; hold -15.2 ps at SS, -17.1 ps at FF; shift mode hold -390.8 ps at SS (axi_clk to clk on the chains; flat timing reads -9.5 ps there). Flat through both levels with every slice's SPEF: setup -365.8 ps at SS and -46.7 ps at FF (into slice 1), hold -12.7 ps at SS and -15.3 ps at FF | `bht_top_12_route`, scratch final without the ECO stage; `make flat-timing` |
+| top detailed route | no violation | 19,300 router violations after four iterations, 4 h 34 min on eight threads, on the repaired global-route stage of `ed72960` (16,729, 4,228 shorts, on that of `9566c5d`) | `bht_top_13_route`; `bht_top_12_route`, `7e97dea` |
+| core clock, top, routed | 1.111 ns at every corner | on the dirty second route, extracted, by the sign-off slack check: setup -138.5 ps at SS (432 endpoints, TNS -22.07 ns); hold -13.4 ps at SS, -13.7 ps at TT, -17.9 ps at FF. Flat through both levels with every slice's SPEF: setup -207.6 ps at SS (into slice 0) and +96.0 ps at FF, hold -11.4 ps at SS and -15.9 ps at FF, shift hold -7.9 ps at SS and -14.8 ps at FF | `bht_top_13_route`, scratch final without the ECO stage; `make flat-timing` |
 
 ## Building
 
