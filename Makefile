@@ -239,5 +239,16 @@ slice-views: $(SLICE)/views/bht_slice.lef $(SLICE_VIEW_LIBS)
 ci:
 	scripts/ci.sh
 
+# DEBIAN PACKAGES
+# The layout pictures run OpenROAD's GUI under xvfb-run, and the models need
+# rumur. CI installs its own in .ci/run and uses neither.
+DEBIAN_PACKAGES := xvfb rumur
+.PHONY: deps
+deps:
+	@missing=""; for package in $(DEBIAN_PACKAGES); do \
+		dpkg -s $$package > /dev/null 2>&1 || missing="$$missing $$package"; \
+	done; \
+	if [ -n "$$missing" ]; then apt-get update && apt-get install -y $$missing; fi
+
 # MODELS
 include model/model.mk

@@ -104,7 +104,7 @@ signoff-top-run:
 
 # Both levels are built to GDS and every item runs, whatever failed before
 # it, with one line each at the end. It takes hours and stays out of CI.
-SIGNOFF_ITEMS := signoff-slice-build top-final signoff-slice-run signoff-top-run \
+SIGNOFF_ITEMS := deps signoff-slice-build top-final signoff-slice-run signoff-top-run \
 	flat-timing clock-insertion ir-scaled scan-shift-slice scan-shift-top check-slice-final \
 	chain-balance slvt-share-top scan-wiring-top check-floorplan check-top-floorplan \
 	bist-final four-state-sim throughput-entries

@@ -413,7 +413,9 @@ build_fanout_tree $scan_enable_net BUFx4_ASAP7_75t_L 32
 # sign-off mode holds scan_en constant. Timing repair at the clock stage took
 # buffers out of its tree (one branch of 140 loads across 275 um, with 3.2 ns
 # of slew at SS on the extracted route of run bht_top_12_route), so repair
-# leaves the tree as built.
+# leaves the tree as built. Its buffers join the supply nets first, since
+# global_connect passes over cells that are marked dont-touch.
+global_connect
 set_dont_touch [get_nets "[$scan_enable_net getName]_tree_*"]
 set_dont_touch [get_cells "[$scan_enable_net getName]_tree_*"]
 

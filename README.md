@@ -120,7 +120,8 @@ rejects its wrong input.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with its built-in
 `read_slang`, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`, and rumur from Debian for the models. Build
+OpenROAD-flow-scripts under `$FLOW_HOME`, and from Debian rumur for the models and xvfb
+for the layout pictures (`make deps` installs both; `make signoff` runs it first). Build
 outputs go to `build/`.
 
 ## Where things are
