@@ -30,3 +30,4 @@ bht_top_12_route,ed72960,bht_top,5_1_grt,-55.6,-1289.0,2.0,,,,,"repair and legal
 bht_top_12_route,7e97dea,bht_top,5_route,-247.0,-35654.4,-17.1,,16729,,84.7,"first detailed route, on the global-route stage of 9566c5d, stopped after iteration 3 (76215, 31316, 28737, 16729 violations; 4 h 23 min on eight threads); final database and GDS in a scratch folder without the ECO stage; setup at SS and hold at FF on extracted parasitics in func; shift mode hold -390.8 ps at SS"
 bht_top_12_signoff,885a8ab,bht_top,6_final,-247.0,-35650,-17.1,,16430,9460.8,84.7,"signoff run (logic, layout, timing, project, lvs, gatesim) on the scratch final of bht_top_12_route without the ECO stage: 14 checks pass; IR 1.45% VDD and 1.33% VSS; power 151 mW at TT; 3,819 shorts by the routing check, 389 shorted nets in the GDS; setup and hold at the worst mode and corner; DRC deck run on its own"
 bht_top_13_route,ed72960,bht_top,5_route,-138.5,-22070,-17.9,,18785,9479.4,84.8,"detailed route of the repaired global-route stage (setup -55.6 ps there), stopped after iteration 3 (81262, 36167, 32362, 19300 violations; 4 h 34 min on eight threads); scratch final without the ECO stage; sign-off run of every check but drc: 19 pass; 4587 shorts, 437 shorted nets in the GDS; flat setup -207.6 ps at SS; databases lost with the machine"
+bht_slice_13_signoff,6fd379c,bht_slice,6_final,3.5,0.0,3.4,0,0,3901.1,53.2,"SIGNOFF PASS, 28 checks, from an empty build folder on a new machine; repeats bht_slice_12_signoff exactly (16.298 mW, 170350 um of signal wire); record check 29 of 29"

@@ -86,7 +86,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan chains | eight per level, within 1% | slice 8 x 599 flops, top 6,441 to 6,442 flops, all shift | `make scan-shift-slice` on `bht_slice_10_signoff`; `make scan-shift-top` on the netlist of the top's dirty second route (`bht_top_13_route`) with it |
 | scan wiring | at most 4% of routed signal wiring | slice 10.05% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.86% on its dirty second route | `make check-slice-final` on `bht_slice_10_signoff`; `make scan-wiring-top` on `bht_top_13_route` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the netlist of the top's dirty second route | `make bist-final` on `bht_top_13_route` |
-| sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top SIGNOFF FAIL on its dirty second route: 19 checks pass (every check but `drc` run; routing, lvs, slack, clocks, electrical and structure among the misses, each in `signoff/pending`); on the first route the kit's DRC deck read 62,689 markers in 236 of 1,176 windows | `bht_slice_12_signoff`, `e0d3df9`; `bht_top_13_route`; `bht_top_12_signoff`, `885a8ab` (drc) |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (28 checks, repeated from an empty build on a new machine); top SIGNOFF FAIL on its dirty second route: 19 checks pass (every check but `drc` run; routing, lvs, slack, clocks, electrical and structure among the misses, each in `signoff/pending`); on the first route the kit's DRC deck read 62,689 markers in 236 of 1,176 windows | `bht_slice_13_signoff`, `6fd379c`; `bht_top_13_route`; `bht_top_12_signoff`, `885a8ab` (drc) |
 | top global route | no overflow | 61 after the stage's first route; its repair now runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -55.6 ps at SS (TNS -1,289.0 ps), hold +2.0 ps at FF (scratch run; -159.9 ps, -5.2 ps and 168 of overflow with the second full route of `9566c5d`) | `bht_top_12_route`, `ed72960` |
 | top detailed route | no violation | 19,300 router violations after four iterations, 4 h 34 min on eight threads, on the repaired global-route stage of `ed72960` (16,729, 4,228 shorts, on that of `9566c5d`) | `bht_top_13_route`; `bht_top_12_route`, `7e97dea` |
 | core clock, top, routed | 1.111 ns at every corner | on the dirty second route, extracted, by the sign-off slack check: setup -138.5 ps at SS (432 endpoints, TNS -22.07 ns); hold -13.4 ps at SS, -13.7 ps at TT, -17.9 ps at FF. Flat through both levels with every slice's SPEF: setup -207.6 ps at SS (into slice 0) and +96.0 ps at FF, hold -11.4 ps at SS and -15.9 ps at FF, shift hold -7.9 ps at SS and -14.8 ps at FF | `bht_top_13_route`, scratch final without the ECO stage; `make flat-timing` |
