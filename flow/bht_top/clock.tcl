@@ -94,8 +94,14 @@ foreach gate $gates {
             set clone $gate
         } else {
             set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+            # The scan enable's tree is dont-touch from placement on, which
+            # also bars new loads, so its net is opened for the clone's pin.
             foreach pin {CLK ENA SE} {
-                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                set pin_net [[$gate findITerm $pin] getNet]
+                set kept [$pin_net isDoNotTouch]
+                $pin_net setDoNotTouch 0
+                [$clone findITerm $pin] connect $pin_net
+                $pin_net setDoNotTouch $kept
             }
             set net [odb::dbNet_create $block [$gated getName]_$index]
             $net setSigType [$gated getSigType]
@@ -190,6 +196,62 @@ clock_tree_synthesis -clk_nets [concat $register_roots [list $tap_clock]] \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -macro_clustering_size $clock_gate_cluster_size \
     -macro_clustering_max_diameter $clock_gate_cluster_diameter -repair_clock_nets
+
+# FAR SINKS
+# Where a root has few sinks spread along an edge channel, the builder's
+# last buffer can drive sinks 60 to 140 um away: on the clock stage of commit
+# 4520e6c, 69 register clock pins read over 60 ps of slew at TT on placement
+# parasitics, the worst 138.6 ps at u_mem_stage_1_0.mem_credit_reg, 140.7 um
+# from its buffer (140 to 180 ps once routed, runs bht_top_12_signoff and
+# bht_top_13_route). Sinks farther than clock_leaf_reach um from the tree
+# buffer that drives them are grouped as the gate clones are, and each group
+# gets a leaf buffer of its own at its centre on the same net.
+set clock_leaf_reach 30
+set reach [expr {round($clock_leaf_reach * $dbu)}]
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set leaves 0
+set far_sinks 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set box [$inst getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        set sink_box [$iterm getBBox]
+        set x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
+        set y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]
+        if {abs($x - $x0) + abs($y - $y0) > $reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {![llength $far]} continue
+    incr far_sinks [llength $far]
+    set index 0
+    foreach group [split_sinks $far $clock_gate_fanout $span] {
+        set name [$inst getName]_reach_$index
+        set leaf [odb::dbInst_create $block $leaf_master $name]
+        set leaf_net [odb::dbNet_create $block ${name}_net]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm Y] connect $leaf_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        incr index
+        incr leaves
+    }
+}
+utl::info FLW 703 "$far_sinks clock sinks beyond $clock_leaf_reach um of their buffer, $leaves leaf buffers added"
 set_dont_touch [get_nets {clk_tap_* clk_registers_*}]
 detailed_placement
 global_connect
