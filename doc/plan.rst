@@ -619,18 +619,27 @@ without its own logic, or the edge channels over column 1) made global placement
 diverge.
 
 The first detailed route (run ``bht_top_12_route``) left 16,729 violations after four
-iterations, and they cluster where the global route had its last overflow: about 10,700
-in the spine between x = 378 and 420 um, beside and inside column 2's channel, and most of
-the rest at the spine's west end and where column 0's channel meets the edge channels.
-Most are end-of-line keep-outs, shorts and spacing on M2 to M4, a third of them against
-the supply rails and straps. The channels hold 84.8% of their area in cells at the global
-route, 12% of it repair buffers, against a plan of about 15,000 cells for the top (the
-top's registers alone are 13,259): the router's global capacity at an adjustment of 0.25
-is more than the detailed router finds among pins that dense. For the next pass the
-options are, to be judged at placement and global route: the column and side channels at
-12 um, the limit, instead of 10 (about 7% more channel area), more global-route
-adjustment on M2 and M3 where the placement is densest, and fewer top registers, which
-needs an RTL change with its reason.
+iterations, and the second, on the repaired global-route stage, 19,300 (run
+``bht_top_13_route``). They cluster in the spine between x = 378 and 420 um, beside and
+inside column 2's channel, and at the spine's west end and where column 0's channel meets
+the edge channels. Most are end-of-line keep-outs, shorts and spacing on M2 to M4. The
+channels as a whole are not full: the utilization of 84.8% in the runs table counts the
+slices, and the top's own cells fill about a third of the core outside them. The
+crowding is local (run ``bht_top_14_place``, ``scripts/pin_density.tcl``): in 5 um bins
+the placement has 110 bins over 16 signal pins per um², up to 25.5, in the spine at x =
+380 to 435 um and up column 2's channel, where the ingress's read multiplexers place;
+the slice, which routes clean, has one bin over 16 and none over 18. Every fence is
+exclusive, so the cells that no fence holds, the ingress among them, may place only in
+the spine outside the column and centre stages and in column channels 1 and 2, while the
+memory, deallocation and response-port fences hold 2 to 25% of their area in cells. One
+site of padding in global placement halved the crowded bins but left the multiplexers'
+densest bin, routed its first iteration only 8% cleaner with more violations in the hot
+spot, and cost 73 ps of setup at global route, so it was not taken. The options now
+being judged at placement, global route and the first detailed-route iteration are
+column channels of 12 um, the limit (about 1,000 um² more beside the spine), and
+inclusive fences, so that the logic outside them may use the stages' and channels'
+spare room; an RTL change to the ingress's read multiplexers would need its reason from
+these runs.
 
 Clock tree
 ----------
@@ -653,6 +662,14 @@ slice clock pin to its registers and SRAM clock pins                 150 to 190 
 ``jtag_tck`` pin to a TAP register                   600 ps          about 150 ps
 skew between any two registers, through both levels  100 ps          50 ps
 ==================================================== =============== ==============
+
+Where an edge root has few sinks spread along its channel, the tree builder's last
+buffer drove sinks 60 to 140 um away (138.6 ps of slew at TT on placement parasitics at
+``u_mem_stage_1_0.mem_credit_reg``, 180.8 ps once routed), whatever the cluster diameter.
+The clock stage therefore gives every sink farther than 30 um from its tree buffer a
+leaf buffer of its own, the far sinks grouped as the gate clones are (run
+``bht_top_14_place``: 261 sinks, 55 leaves, no clock pin over 60 ps at TT on placement
+parasitics).
 
 The top's own registers, the ``axi_clk`` registers included, are padded to the slices'
 total so that skew through the hierarchy stays within the specification's limit. The

@@ -105,9 +105,10 @@ M5 1,364, M6 305, the rest under 200 each; by kind, eolKeepOut 7,247, shorts 4,2
 1,793, M3 1,026, M4 912), metal spacing 2,089, cut spacing 1,278, end-of-line 1,548.
 Wire 1,000,705 um (M2 144,157, M3 182,097, M4 225,442, M5 94,771, M6 242,017, M7
 112,218), 913,764 vias, 69,736 fill cells. The top has 51,705 cells (39.7% LVT, 54.3%
-RVT, 5.9% SLVT) at 84.7% of its channel area. Iteration 2 took the violations only from
+RVT, 5.9% SLVT) at a core utilization of 84.7% with the slices counted (about a third of
+the core outside the slices). Iteration 2 took the violations only from
 31,316 to 28,737, and most of them stay on M2 to M4, the layers nearest the cells' pins,
-which points at crowding of the low layers at 84.7% utilization rather than at too few
+which points at crowding of the low layers rather than at too few
 iterations. Where in the channels they lie was not mapped in this run.
 
 Final database, netlist and GDS, without the ECO stage

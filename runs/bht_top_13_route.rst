@@ -28,8 +28,7 @@ whole route     4 h 23 min         4 h 34 min
 =============== ================== ==================
 
 The repaired global route (-55.6 ps against -159.9 ps) did not route cleaner: it carries
-the repair's buffers and upsized cells in the same channels, 84.8% of whose area holds
-cells. The violations lie where those of run ``bht_top_12_route`` lay, in the spine
+the repair's buffers and upsized cells in the same channels. The violations lie where those of run ``bht_top_12_route`` lay, in the spine
 beside and inside column 2's channel (x = 378 to 420 um) and at the spine's west end and
 column 0's junctions with the edge channels.
 
@@ -64,7 +63,8 @@ electrical          slew over its limit on 1,513 pins at SS, worst 3.57 ns, on t
 structure           constant outputs, now listed (above)
 =================== ========================================================================
 
-Placed cells 51,792, cell area 9,479 um², 84.8% of the channels' area.
+Placed cells 51,792, cell area 9,479 um²; the core's utilization, which counts the
+slices, is 84.8%, so the top's own cells fill about 36% of the core outside the slices.
 
 Own checks on the same route
 ----------------------------
@@ -93,8 +93,6 @@ Diagnosis
 ---------
 
 The detailed router cannot realize in the spine's hot spot what the global router
-counts as capacity at an adjustment of 0.25 among pins that dense. The options for the
-next pass, each to be judged at placement and global route, are in the plan, section
-"Routing tracks": column and side channels of 12 um, the specification's limit; more
-global-route adjustment on M2 and M3; fewer top registers, which needs an RTL change
-with its reason.
+counts as capacity at an adjustment of 0.25 among pins that dense. The channels as a
+whole are not full: the figure of 84.8% counts the slices. The crowding is local, and is
+measured on the next placement (run ``bht_top_14_place``).

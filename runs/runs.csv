@@ -31,3 +31,5 @@ bht_top_12_route,7e97dea,bht_top,5_route,-247.0,-35654.4,-17.1,,16729,,84.7,"fir
 bht_top_12_signoff,885a8ab,bht_top,6_final,-247.0,-35650,-17.1,,16430,9460.8,84.7,"signoff run (logic, layout, timing, project, lvs, gatesim) on the scratch final of bht_top_12_route without the ECO stage: 14 checks pass; IR 1.45% VDD and 1.33% VSS; power 151 mW at TT; 3,819 shorts by the routing check, 389 shorted nets in the GDS; setup and hold at the worst mode and corner; DRC deck run on its own"
 bht_top_13_route,ed72960,bht_top,5_route,-138.5,-22070,-17.9,,18785,9479.4,84.8,"detailed route of the repaired global-route stage (setup -55.6 ps there), stopped after iteration 3 (81262, 36167, 32362, 19300 violations; 4 h 34 min on eight threads); scratch final without the ECO stage; sign-off run of every check but drc: 19 pass; 4587 shorts, 437 shorted nets in the GDS; flat setup -207.6 ps at SS; databases lost with the machine"
 bht_slice_13_signoff,6fd379c,bht_slice,6_final,3.5,0.0,3.4,0,0,3901.1,53.2,"SIGNOFF PASS, 28 checks, from an empty build folder on a new machine; repeats bht_slice_12_signoff exactly (16.298 mW, 170350 um of signal wire); record check 29 of 29"
+bht_top_14_place,4520e6c,bht_top,3_place,-7.0,-37.3,,239,,8608,83.8,"new machine, empty build; 47123 placed cells; cells fill 32.4% of the core outside the slices; 110 bins of 5 um over 16 signal pins per um2 (the slice has one); padding and routability trials not taken (runs/bht_top_14_place.rst); overflow of a five-iteration global route of the placement"
+bht_top_14_place,543d401,bht_top,5_1_grt,-25.2,-275.1,2.0,126,,9492,84.8,"far clock sinks get leaf buffers (261 sinks, 55 leaves; no clock pin over 60 ps at TT on placement parasitics); first global route 126 overflow; first stage above the -30 ps floor; not yet routed in detail; first detailed-route iteration of the same placement with the previous clock stage 81809 violations"
