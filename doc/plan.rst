@@ -628,18 +628,18 @@ slices, and the top's own cells fill about a third of the core outside them. The
 crowding is local (run ``bht_top_14_place``, ``scripts/pin_density.tcl``): in 5 um bins
 the placement has 110 bins over 16 signal pins per um², up to 25.5, in the spine at x =
 380 to 435 um and up column 2's channel, where the ingress's read multiplexers place;
-the slice, which routes clean, has one bin over 16 and none over 18. Every fence is
-exclusive, so the cells that no fence holds, the ingress among them, may place only in
+the slice, which routes clean, has one bin over 16 and none over 18. Global placement
+keeps the cells that no fence holds out of every fence, inclusive or exclusive, so those
+cells, the ingress among them, may place only in
 the spine outside the column and centre stages and in column channels 1 and 2, while the
 memory, deallocation and response-port fences hold 2 to 25% of their area in cells. One
 site of padding in global placement halved the crowded bins but left the multiplexers'
 densest bin, routed its first iteration only 8% cleaner with more violations in the hot
-spot, and cost 73 ps of setup at global route, so it was not taken. The options now
-being judged at placement, global route and the first detailed-route iteration are
-column channels of 12 um, the limit (about 1,000 um² more beside the spine), and
-inclusive fences, so that the logic outside them may use the stages' and channels'
-spare room; an RTL change to the ingress's read multiplexers would need its reason from
-these runs.
+spot, and cost 73 ps of setup at global route, so it was not taken. Column channels of 12
+um, the limit, left the crowding as it was (99 bins over 16 pins per um², 27 over 20)
+and cost 32 ps of setup at placement. What remains to judge is spreading the
+multiplexer cells themselves, or fences that give the ingress room of its own; an RTL
+change to the ingress's read multiplexers would need its reason from these runs.
 
 Clock tree
 ----------

@@ -92,8 +92,9 @@ x = 420 to 440 um around the ingress's multiplexer bin of 30.8 pins per um², an
 global-route stage ended 73 ps further from setup. The flow keeps its placement, and
 padding is not taken.
 
-The cause lies in the fences. Every fence is exclusive, so the cells that no fence holds
-(the ingress, whose read multiplexers are the densest logic of the top, the spine's
+The cause lies in the fences. Global placement keeps the cells that no fence holds out of
+every fence (a trial with every fence made inclusive rather than exclusive placed every
+cell as the flow does, to the same slack), so those cells (the ingress, whose read multiplexers are the densest logic of the top, the spine's
 counters and the repair buffers) may place only in what the fences leave: the spine
 outside the column and centre stages, column channels 1 and 2, and the first 24 um of
 column channel 0 beside the spine. The edge channels' memory fences hold 25% of their
@@ -149,13 +150,11 @@ route is not expected of it.
 Next
 ----
 
-The hot spot needs room for the cells outside the fences beside the spine. Two trials
-were started from the floorplan on: column channels of 12 um, the specification's limit
-(about 1,000 um² more beside the spine), and every fence inclusive rather than
-exclusive, so that the logic outside the fences may also use the spine's column and
-centre stages (42% full) and the channels' sparse fences. Their figures follow in a
-later record.
-
-``runs/bht_top_place.png`` is the placement density of the flow's placement in this run
-(red densest): the spine and column 2's channel are crowded, while column 1's channel,
-also outside every fence, stays nearly empty away from the spine.
+The hot spot needs room for the cells outside the fences beside the spine, or the
+multiplexers spread within it. Two trials from the floorplan on were judged at
+placement: every fence inclusive rather than exclusive placed every cell as the flow
+does (setup -7.0 ps, the same 110 crowded bins), and column channels of 12 um, the
+specification's limit, left the crowding as it was (99 bins over 16 pins per um², 27
+over 20 and 6 over 24, against 110, 21 and 4) at -38.6 ps of setup (TNS -509 ps); its
+floorplan also left some slice straps without a via to M7 (``PDN-0110``). Neither was
+taken further.
