@@ -637,8 +637,12 @@ site of padding in global placement halved the crowded bins but left the multipl
 densest bin, routed its first iteration only 8% cleaner with more violations in the hot
 spot, and cost 73 ps of setup at global route, so it was not taken. Column channels of 12
 um, the limit, left the crowding as it was (99 bins over 16 pins per um², 27 over 20)
-and cost 32 ps of setup at placement. What remains to judge is spreading the
-multiplexer cells themselves, or fences that give the ingress room of its own; an RTL
+and cost 32 ps of setup at placement. Global placement never spreads the region outside the fences: its
+overflow stalls near 0.39, the placer stops on divergence and reverts to a snapshot,
+while the free room beside the spine is cut into strips by the stages' fences and
+column 1's channel stays nearly empty. What remains to judge is fences that leave that
+logic a contiguous home beside the spine, measured by that region's overflow at the end
+of global placement, the crowded bins and the first detailed-route iteration; an RTL
 change to the ingress's read multiplexers would need its reason from these runs.
 
 Clock tree

@@ -158,3 +158,23 @@ specification's limit, left the crowding as it was (99 bins over 16 pins per um�
 over 20 and 6 over 24, against 110, 21 and 4) at -38.6 ps of setup (TNS -509 ps); its
 floorplan also left some slice straps without a via to M7 (``PDN-0110``). Neither was
 taken further.
+
+Why the multiplexers stay crowded: the log of the flow's global placement shows the
+top-level region, which holds the 2,845 um² of cells outside the fences in 6,434 um² of
+free area (44%), never spreading: its overflow falls to about 0.39 by iteration 280,
+rises again, and the placer stops on divergence (``GPL-0323``) and reverts to its
+snapshot of iteration 288 (``GPL-0999``, overflow 0.250 as it reports it). At iteration
+290 the fenced regions read 0.17 to 0.34, the top-level region 0.39, the worst. The free area is cut by the fences into strips of the spine and
+of column channels 1 and 2, and the ingress's cells, once in the strip between the
+stages of columns 2 and 3, find no path round the fences to the free room elsewhere
+(column 1's channel stays nearly empty). Slower penalty growth
+(``-max_phi_coef 1.02``) diverged near the same overflow and stopped the stage
+(``GPL-0307``); a ten times higher initial density penalty diverged at iteration 260
+and reverted likewise. Narrower stage fences in the spine (22 um for each column's stage instead of 28,
+48 um for the centre instead of 60, each still under the target density) freed only
+short pieces of spine between them and made the crowding worse (120 bins over 16 pins
+per um², 38 over 20, 11 over 24; setup -7.8 ps), so the strips' length, not their sum,
+is what binds. The next trials are fences that leave the logic outside them a
+contiguous home beside the spine, judged by the top-level region's overflow at the end
+of global placement, the crowded bins and the first detailed-route iteration.
+
