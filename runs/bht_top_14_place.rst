@@ -174,7 +174,12 @@ and reverted likewise. Narrower stage fences in the spine (22 um for each column
 48 um for the centre instead of 60, each still under the target density) freed only
 short pieces of spine between them and made the crowding worse (120 bins over 16 pins
 per um², 38 over 20, 11 over 24; setup -7.8 ps), so the strips' length, not their sum,
-is what binds. The next trials are fences that leave the logic outside them a
+is what binds. Fencing the ingress's two ports into column 1's channel, north and south of
+the spine (the one stretch outside every fence that stays empty), put 1,640 registers
+and 664 um² of cells into each 953 um² box (70%, above the target density of 0.6):
+global placement diverged with 3.7 times the flow's wirelength, repair left setup at
+-1,716 ps, and legalization failed (``DPL-0036``). The ingress holds 3,280 registers,
+too many for a channel of 10 um. The next trials are fences that leave the logic outside them a
 contiguous home beside the spine, judged by the top-level region's overflow at the end
 of global placement, the crowded bins and the first detailed-route iteration.
 
