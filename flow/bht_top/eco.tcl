@@ -70,6 +70,9 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     remove_fillers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
+    foreach {layer adjustment} $pin_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
     set before [net_signatures]
     set masters [dict create]
     foreach inst [$block getInsts] {

@@ -31,6 +31,9 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # round left 9,358 of overflow on the top's placement of commit ea0cd66, against
 # 15,379 at 0.25 (runs/bht_top_8_grt.rst).
 set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
+foreach {layer adjustment} $pin_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 # Each full route is preceded by a route of the clock nets alone, and is
 # timed with the clock nets' parasitics from that route
 # (flow/bht_top/clock_route.tcl).

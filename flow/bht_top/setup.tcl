@@ -87,8 +87,19 @@ set slew_margin 25
 # worth a detailed route for closure; the stage warns (FLW-0801), and the
 # first full pass routes on so that every check runs once on a GDS.
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The global router keeps this range for every clock net but the leaf nets,
+# which reach their registers on the signal range. Trunk and tree nets on
+# M6 and M7, which have about 60% of the resistance of M4 and M5, took the
+# slices' clock pins from 420 to 365 ps at SS on the clock stage's
+# first-pass clock routes, and the top's registers from 546-656 to 489-596
+# ps (runs/bht_top_17_grt.rst).
+set clock_layers M6-M7
 set route_adjustment 0.25
+# The lowest layers carry the cells' pins, and the detailed router's
+# violations gather there. With these adjustments on M2 to M4 the first
+# detailed-route iteration of the global-route stage of run bht_top_16_place
+# left 56,819 violations against 74,153 (runs/bht_top_17_grt.rst).
+set pin_layer_adjustments {M2 0.5 M3 0.4 M4 0.3}
 set route_setup_floor -30
 
 # FILL
