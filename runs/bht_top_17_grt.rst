@@ -132,3 +132,73 @@ the worst path runs from ``lane_valid[0]_reg`` through the slot choice to
 51.9 ps, and the last gate, an ``AOI21x1``, drives 18.1 fF at 191 ps of slew. Every
 failing path of the stage's report (10 of its 20 in the first, all 20 in the second)
 ends at an ingress lane or ``chosen_slot`` register.
+
+Eight mesh buffer slots again
+-----------------------------
+
+In a scratch worktree with ``MESH_BUFFER_SLOTS`` at 8 the top synthesized to 37,878 cells
+(5,831 um², against 44,272 and 6,840 um² with 16 slots). Its first global placement
+reverted on divergence at iteration 300 with an HPWL of 2.0e9 (7.5e8 with 16 slots), the
+flow's legalization then stopped with ``DPL-0036``, and the two-pass placement read
+-2,221.4 ps at placement. The smaller ingress left the column channels nearly empty in
+the first pass (channel 2 held 56 and 52 um² against 271 and 220), but this placement
+was not examined further, and the slot count stays at 16.
+
+Detailed route of the new global-route stage
+--------------------------------------------
+
+The flow's route stage (``flow/bht_top/route.tcl``, eight threads, four iterations) ran
+on the global-route stage with both changes, in its scratch folder:
+
+=================================== =========== =========== ===========
+figure                              run 12      run 13      this run
+=================================== =========== =========== ===========
+violations after iteration 0        76,215      81,262      63,330
+after iteration 1                   31,316      36,167      22,438
+after iteration 2                   28,737      32,362      21,631
+after iteration 3                   16,729      19,300      10,384
+elapsed, with pin access            4 h 23 min  4 h 34 min  1 h 34 min
+=================================== =========== =========== ===========
+
+Runs 12 and 13 were on the previous slice and their own placements, so the columns
+compare the flow's stages rather than one database. Of the 10,384 violations left
+(``5_route_drc.rpt``), 7,921 lie in the spine between x = 360 and 460 um, nearly all in
+the four 20 um tiles at x = 380 to 440 um and y = 80 to 120 um, where column 2's channel
+meets the spine and the ingress's slot choice and its repair buffers crowd (3,483 in the
+tile at x = 380 um, y = 100 um alone). The rest of the die holds about 2,400, none of
+its tiles over 310. By kind: end-of-line keep-out 3,846, shorts 3,447, metal spacing
+1,063; by layer M3 3,580, M2 2,584, M4 2,073.
+
+Three sites of padding on the 4,366 cells of the window x = 365 to 445 um, y = 70 to
+130 um, legalized again on the flow's placement, emptied the window's crowded bins (the
+densest left, 24.3 signal pins per um², lie in column 2's channel at y = 45 to 65 um) at
+an overflow of 301 against 276, but setup at placement fell from -5.6 to -109.4 ps (TNS
+-3,915 ps), since the slot choice spreads with its cells. It is not taken.
+
+ECO stage
+---------
+
+The ECO stage (``flow/bht_top/eco.tcl``) read the route's extracted parasitics::
+
+    [INFO FLW-0901] routed: setup WNS -141.1 ps at SS, hold WNS -10.6 ps at FF, 1395 slew and 0 capacitance violations
+    [INFO FLW-0902] 2951 of 53607 nets changed by the repair are routed again
+
+and its detailed route stopped at once in its first iteration::
+
+    [ERROR DRT-1231] Pin u_rsp_egress.g_lane\[4\].g_slot\[3\].response\[0\]_reg/SE does not have access point
+
+The pin is a scan-enable pin of a response lane register, on a net whose wires the stage
+kept. The stage must destroy the wires of the nets that reach such pins as well, and run
+the router again; that change and a rerun did not fit in this session, so there is no
+ECO database, final database, netlist or GDS of this route. The routed database is in
+the scratch folder only.
+
+The picture ``runs/bht_top_17_route.png`` (``flow/lib/image.tcl`` on the route stage's
+database) shows the routed top of this run.
+
+Not run
+-------
+
+No sign-off run, flat timing, clock insertion, scan or BIST simulation read this route,
+since it has no final database. The flow's own build folder still holds the placement of
+run ``bht_top_16_place``; the stages of this run were made in scratch folders.

@@ -49,3 +49,19 @@ bht_top_16_place,685a478,bht_top,3_place,-2.7,-6.7,,8786,,8529,83.7,"scratch: tw
 bht_top_16_place,685a478,bht_top,5_1_grt,,,,8924,,,,"scratch: two-pass placement through the clock stage (setup -12.0 ps, hold +1.6 ps) and the first full route of the global-route stage; stopped there"
 bht_top_16_place,4fd8351,bht_top,3_place,-273.6,-2811.4,,,,,,"scratch: two-pass placement at 0.4 of each stretch; not taken"
 bht_top_16_place,4fd8351,bht_top,5_1_grt,-53.9,-422.7,1.3,196,,,,"scratch: the flow on the slice of run bht_slice_16_signoff; clock stage -4.6 ps setup, +1.0 ps hold; first full route 196 overflow; below the -30 ps floor (FLW-0801), worst path credit_count to lane_target through the slot choice; 51953 cells; not routed in detail"
+bht_top_17_grt,48ec74b,bht_top,3_place,,,,368,,,,"scratch: flow placement of run bht_top_16_place legalized again with two sites of padding on cells in bins over 60%; 98 bins over 16 signal pins per um2 (125); not taken"
+bht_top_17_grt,48ec74b,bht_top,3_place,-22.5,-394.6,,341,,,,"scratch: one site of padding on every movable cell, legalized again; 117 bins over 16 pins per um2; not taken"
+bht_top_17_grt,48ec74b,bht_top,3_place,-40.1,-718.0,,1832,,,,"scratch: two sites of padding in bins over 50%; 64 bins over 16 pins per um2; not taken"
+bht_top_17_grt,48ec74b,bht_top,3_place,-50.2,-1885.7,,3359,,,,"scratch: three sites of padding in bins over 60%; 39 bins over 16 pins per um2; not taken"
+bht_top_17_grt,48ec74b,bht_top,3_place,-3.3,-4.1,,8088,,,,"scratch: two-pass placement, response ports kept 40 um from the spine; overflow at the port fences' edges in the west channel; not taken"
+bht_top_17_grt,48ec74b,bht_top,3_place,-5.0,-19.6,,717,,8542,,"scratch: two-pass placement, response ports free, west channel one stretch a side; 78 bins over 16 pins per um2; not taken"
+bht_top_17_grt,48ec74b,bht_top,3_place,-803.1,-152826.3,,19768,,,,"scratch: two-pass placement with the free logic kept west of the centre; not taken"
+bht_top_17_grt,48ec74b,bht_top,3_place,-96.9,-167.4,,756,,,,"scratch: two-pass placement with column channels 1 and 2 open 24 um from the spine; not taken"
+bht_top_17_grt,48ec74b+changes,bht_top,3_place,-2221.4,-123254.8,,,,,,"scratch worktree with 8 mesh buffer slots: 37878 synthesized cells; first placement reverts with HPWL 2.0e9, the flow's legalization stops (DPL-0036); not taken"
+bht_top_17_grt,48ec74b,bht_top,5_1_grt,,,,93,,,,"scratch: global-route stage of bht_top_16_place routed again, first detailed-route iteration 74153 violations (22 min, ten threads)"
+bht_top_17_grt,48ec74b+changes,bht_top,5_1_grt,,,,519,,,,"scratch: the same with adjustments 0.5, 0.4 and 0.3 on M2 to M4: first detailed-route iteration 56819 violations (21 min)"
+bht_top_17_grt,48ec74b+changes,bht_top,5_1_grt,-52.4,-249.2,2.0,100,,,,"scratch: flow's global-route stage on the clock stage of bht_top_16_place with clock nets on M6 and M7; first full route 100 overflow; below the -30 ps floor, worst path lane_valid to lane_target in the ingress"
+bht_top_17_grt,0833d7d,bht_top,5_1_grt,-53.7,-307.4,2.0,655,,,,"scratch: the same with the adjustments on M2 to M4 as well (the flow of 0833d7d); first full route 655 overflow; below the floor; routed in detail"
+bht_top_17_grt,0833d7d,bht_top,3_place,-109.4,-3915.0,,301,,,,"scratch: three sites of padding on the 4366 cells of the hot spot window (x 365 to 445 um, y 70 to 130 um), legalized again; window's bins cleared; not taken"
+bht_top_17_grt,0833d7d,bht_top,5_route,,,,,10384,,84.8,"scratch: flow's route stage on its global-route stage (eight threads, 1 h 34 min): 63330, 22438, 21631, 10384 violations; 7921 of them in the spine at x 360 to 460 um"
+bht_top_17_grt,0833d7d,bht_top,5_2_eco,-141.1,,-10.6,,10384,,,"scratch: ECO stage on the route above: routed setup -141.1 ps at SS and hold -10.6 ps at FF on extracted parasitics, 1395 slew violations; its detailed route stopped at once with DRT-1231 (scan-enable pin of a response lane register without an access point); no ECO or final database"

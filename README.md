@@ -26,7 +26,8 @@ the global route of the top of run `bht_top_9_route` still overflows is in
 fence for each slice's response lane in `runs/bht_top_grt_overflow_lanes_cts.png` (clock
 stage of run `bht_top_10_route`, 106 of overflow). Run `bht_top_11_route` routes the
 clock nets alone before each full route and times them on those routes. The top's first
-detailed route, still dirty, is in `runs/bht_top_route.png`, and its worst setup paths
+detailed route, still dirty, is in `runs/bht_top_route.png` (the latest, of run `bht_top_17_grt`, in
+`runs/bht_top_17_route.png`), and that first route's worst setup paths
 on the extracted parasitics in `runs/bht_top_route_paths.png` (run `bht_top_12_route`).
 
 **The design is not signed off.** `bht_slice` was hardened again in this revision so that
@@ -61,7 +62,11 @@ the free logic and reverts to an unspread snapshot. A second placement with that
 fenced where the first left it converged and halved the crowded bins, but overflowed in
 global routing at the spine's west end and was reverted. The flow's own global-route stage
 on the new slice ends at -53.9 ps of setup, below the floor for a detailed route (run
-`bht_top_16_place`). The first run found two faults of the flow, both fixed in
+`bht_top_16_place`). With the top's clock nets on M6 and M7 and higher global-route
+adjustments on the pin layers, the next detailed route left 10,384 router violations
+after four iterations, most in one 60 x 40 um stretch of the spine where column 2's channel
+meets it, and its ECO stage stopped on a pin without an access point (run
+`bht_top_17_grt`). The first run found two faults of the flow, both fixed in
 the flow since (the second takes effect at the next placement): the final netlist wrote three constant outputs as aliases of `scan_out[0]`,
 and timing repair had merged a branch of the scan enable's tree into one of 140 loads
 (3.2 ns of slew). So the top has no clean route, no clean GDS and no passing sign-off
@@ -107,8 +112,8 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan wiring | at most 4% of routed signal wiring | slice 9.04% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.86% on its dirty second route | `make check-slice-final` on `bht_slice_16_signoff`; `make scan-wiring-top` on `bht_top_13_route` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the netlist of the top's dirty second route | `make bist-final` on `bht_top_13_route` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 27 checks (the lock check does not apply in the clone that the run read); top SIGNOFF FAIL on its dirty second route: 19 checks pass (every check but `drc` run; routing, lvs, slack, clocks, electrical and structure among the misses, each in `signoff/pending`); on the first route the kit's DRC deck read 62,689 markers in 236 of 1,176 windows | `bht_slice_16_signoff`, `fb031ab`; `bht_top_13_route`; `bht_top_12_signoff`, `885a8ab` (drc) |
-| top global route | no overflow | 196 after the stage's first route; its repair runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -53.9 ps at SS (TNS -422.7 ps), hold +1.3 ps at FF, below the floor of -30 ps for a detailed route (-25.2 ps and 126 on the previous slice, run `bht_top_14_place`, commit `543d401`) | `bht_top_16_place`, `4fd8351` (scratch folder) |
-| top detailed route | no violation | 19,300 router violations after four iterations, 4 h 34 min on eight threads, on the repaired global-route stage of `ed72960` (16,729, 4,228 shorts, on that of `9566c5d`) | `bht_top_13_route`; `bht_top_12_route`, `7e97dea` |
+| top global route | no overflow | 655 after the stage's first route with the clock nets on M6 and M7 and higher adjustments on M2 to M4; its repair runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -53.7 ps at SS (TNS -307.4 ps), hold +2.0 ps at FF, below the floor of -30 ps for a detailed route (-53.9 ps and 196 before these changes, run `bht_top_16_place`) | `bht_top_17_grt`, `0833d7d` (scratch folder, on the clock stage of run `bht_top_16_place`) |
+| top detailed route | no violation | 10,384 router violations after four iterations, 1 h 34 min on eight threads, 7,921 of them in the spine at x = 360 to 460 um; the ECO stage stopped with DRT-1231 (19,300 after four iterations in run `bht_top_13_route`, 16,729 in run `bht_top_12_route`) | `bht_top_17_grt`, `0833d7d`; `bht_top_13_route`; `bht_top_12_route`, `7e97dea` |
 | core clock, top, routed | 1.111 ns at every corner | on the dirty second route, extracted, by the sign-off slack check: setup -138.5 ps at SS (432 endpoints, TNS -22.07 ns); hold -13.4 ps at SS, -13.7 ps at TT, -17.9 ps at FF. Flat through both levels with every slice's SPEF: setup -207.6 ps at SS (into slice 0) and +96.0 ps at FF, hold -11.4 ps at SS and -15.9 ps at FF, shift hold -7.9 ps at SS and -14.8 ps at FF | `bht_top_13_route`, scratch final without the ECO stage; `make flat-timing` |
 
 ## Building
