@@ -65,3 +65,6 @@ bht_top_17_grt,0833d7d,bht_top,5_1_grt,-53.7,-307.4,2.0,655,,,,"scratch: the sam
 bht_top_17_grt,0833d7d,bht_top,3_place,-109.4,-3915.0,,301,,,,"scratch: three sites of padding on the 4366 cells of the hot spot window (x 365 to 445 um, y 70 to 130 um), legalized again; window's bins cleared; not taken"
 bht_top_17_grt,0833d7d,bht_top,5_route,,,,,10384,,84.8,"scratch: flow's route stage on its global-route stage (eight threads, 1 h 34 min): 63330, 22438, 21631, 10384 violations; 7921 of them in the spine at x 360 to 460 um"
 bht_top_17_grt,0833d7d,bht_top,5_2_eco,-141.1,,-10.6,,10384,,,"scratch: ECO stage on the route above: routed setup -141.1 ps at SS and hold -10.6 ps at FF on extracted parasitics, 1395 slew violations; its detailed route stopped at once with DRT-1231 (scan-enable pin of a response lane register without an access point); no ECO or final database"
+bht_top_19_grt,5357536+changes,bht_top,3_place,-5.6,-41.1,,,,,,"scratch: centre fence names its counters one by one; the ingress's credit counts place with the ingress (x 326.8 to 443.5 um), the egress's port credits go to the port fences"
+bht_top_19_grt,5357536+changes,bht_top,5_1_grt,-4.1,-15.5,2.0,1051,,,84.8,"scratch: global-route stage of the placement above; first full route 1051 overflow (655 before), 869 of the first route's overflow in x 360 to 440 um, y 80 to 120 um (371 before); above the -30 ps floor; worst paths chosen_slot to column 0's req_data and lane_valid to chosen_slot"
+bht_top_19_grt,5357536+changes,bht_top,3_place,-122.3,-2693.6,,,,,,"scratch trial: the ingress's control registers (611) fenced in the spine between the stages of columns 2 and 3, 59% of the fence; egress read pointer to mesh_rsp data -122.3 ps, lane_valid to chosen_slot -74.3 ps; stopped, not taken"

@@ -217,9 +217,17 @@ for {set column 0} {$column < $columns} {incr column} {
         [concat [registers_named [list u_column_$column.*]] [registers_at_slices $pair] \
              [registers_named [counter_patterns [list [expr {2 * $column}] [expr {2 * $column + 1}]]]]]
 }
+# The centre's counters are named one by one: a pattern of *_count* also
+# took the ingress's slice credit counts and the response egress's port
+# credit counts into the centre, away from the logic that reads them. The
+# ingress's counts then sat against the fence's east edge, 100 um from the
+# slot choice that they feed, and that loop, stretched over the spine's
+# crowded stretch beside column 2's channel, was the top's worst path after
+# routing (-141.1 ps, runs/bht_top_19_grt.rst).
 add_region centre [list [expr {$die_centre - $centre_half}] $spine_low [expr {$die_centre + $centre_half}] $spine_high] \
     [registers_named {u_axi_regs.* u_tap.* u_mbist.* u_clock_div.* u_core_reset_sync.* u_axi_reset_sync.* u_counters.*
-        axi_* jtag_* bist_* starve_threshold* counted_busy* *_count* clear_reg}]
+        axi_* jtag_* bist_* starve_threshold* counted_busy* reject_count* parity_error_count* dealloc_error_count*
+        clear_reg}]
 
 # Each row's chain runs east in its edge channel from column 1 to the pins.
 # Its first stage stands upright in the channel east of column 0, since the
