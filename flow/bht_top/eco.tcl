@@ -66,6 +66,45 @@ proc net_signatures {} {
     return $signatures
 }
 
+# The signal and clock nets of every placed cell whose box, widened by dx
+# and dy (database units) on each side, overlaps one of the given cells
+# lose their wires. Returns the number of nets that had wires.
+proc destroy_neighbour_wires {cells dx dy} {
+    set block [ord::get_db_block]
+    # Cells by row, keyed by the lower edge of their box.
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
+    }
+    set count 0
+    foreach cell $cells {
+        set box [$cell getBBox]
+        set x0 [expr {[$box xMin] - $dx}]
+        set x1 [expr {[$box xMax] + $dx}]
+        set y0 [expr {[$box yMin] - $dy}]
+        set y1 [expr {[$box yMax] + $dy}]
+        dict for {row members} $rows {
+            if {$row >= $y1} continue
+            foreach member $members {
+                lassign $member xlo xhi yhi inst
+                if {$yhi <= $y0 || $xhi <= $x0 || $xlo >= $x1} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    set wire [$net getWire]
+                    if {$wire eq "NULL"} continue
+                    odb::dbWire_destroy $wire
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
 if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     remove_fillers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -117,15 +156,67 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
         incr rerouted
     }
     utl::info FLW 902 "$rerouted of [dict size $after] nets changed by the repair are routed again"
+
+    # SCAN-ENABLE NETS
+    # On the first ECO route of run bht_top_17_grt's route the router stopped
+    # in its first iteration with DRT-1231 (a pin without an access point),
+    # three times on three scan-enable pins of registers that the repair had
+    # not touched: once with no net but the changed ones rerouted, and twice
+    # more with the nets of every cell within 0.5 um of a changed cell
+    # rerouted as well, the second time after the nets round the first
+    # failing pin had lost their wires too (runs/bht_top_18_eco.rst). Every
+    # failing pin lay on the scan enable's tree, whose nets of up to 172 pins
+    # cross many of the router's work regions, so every net that reaches a
+    # scan-enable pin loses its wires and is routed anew.
+    set scan_enable_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SE"} {
+                odb::dbWire_destroy [$net getWire]
+                incr scan_enable_nets
+                break
+            }
+        }
+    }
+    utl::info FLW 906 "$scan_enable_nets more nets that reach scan-enable pins are routed again"
     # The detailed router leaves routed nets alone in its first three
     # iterations (0 to 2), which route the nets that lost their wires; from
     # the fourth it repairs the violations that remain, the first route's
     # among them. Each such iteration took about an hour on the top's first
-    # route (run bht_top_12_route), so the stage stops after its sixth.
+    # route (run bht_top_12_route) and 22 minutes in run bht_top_18_eco, so
+    # the stage stops after its sixth.
     set eco_end_iteration 5
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route -output_drc $reports_dir/5_2_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-        -droute_end_iter $eco_end_iteration
+    # Should the router still find a pin without an access point, the nets
+    # of that pin's cell and of its neighbours within 1 um and one row lose
+    # their wires and the route starts again, as many as ten times; any
+    # other error stops the stage.
+    set attempt 0
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $reports_dir/5_2_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+                -droute_end_iter $eco_end_iteration
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+            utl::error FLW 907 "detailed route failed: $message"
+        }
+        if {[incr attempt] > 10} {
+            utl::error FLW 908 "detailed route still finds pins without access points after ten attempts"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 909 "no cell $inst_name for the pin without an access point"
+        }
+        set count [destroy_neighbour_wires [list $inst] 1000 270]
+        utl::warn FLW 910 "attempt $attempt: $inst_name/$pin_name has no access point; $count nets round it lose their wires"
+    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
