@@ -68,5 +68,5 @@ bht_top_17_grt,0833d7d,bht_top,5_2_eco,-141.1,,-10.6,,10384,,,"scratch: ECO stag
 bht_top_19_grt,5357536+changes,bht_top,3_place,-5.6,-41.1,,,,,,"scratch: centre fence names its counters one by one; the ingress's credit counts place with the ingress (x 326.8 to 443.5 um), the egress's port credits go to the port fences"
 bht_top_19_grt,5357536+changes,bht_top,5_1_grt,-4.1,-15.5,2.0,1051,,,84.8,"scratch: global-route stage of the placement above; first full route 1051 overflow (655 before), 869 of the first route's overflow in x 360 to 440 um, y 80 to 120 um (371 before); above the -30 ps floor; worst paths chosen_slot to column 0's req_data and lane_valid to chosen_slot"
 bht_top_19_grt,5357536+changes,bht_top,3_place,-122.3,-2693.6,,,,,,"scratch trial: the ingress's control registers (611) fenced in the spine between the stages of columns 2 and 3, 59% of the fence; egress read pointer to mesh_rsp data -122.3 ps, lane_valid to chosen_slot -74.3 ps; stopped, not taken"
-bht_top_18_eco,5357536+changes,bht_top,5_2_eco,-141.1,,-10.6,,53084,,,"scratch: ECO stage on the route of bht_top_17_grt, every net reaching a scan-enable pin routed again; repair to -85.5 ps on the incremental route; router iterations 0 and 1: 53084 and 21493 violations, no DRT-1231; killed by the out-of-memory killer in iteration 2 beside a second detailed route; no ECO database"
+bht_top_18_eco,5357536+changes,bht_top,5_2_eco,-141.1,,-10.6,,21493,,,"scratch: ECO stage on the route of bht_top_17_grt, every net reaching a scan-enable pin routed again; repair to -85.5 ps on the incremental route; router iterations 0 and 1: 53084 and 21493 violations, no DRT-1231; killed by the out-of-memory killer in iteration 2 beside a second detailed route; no ECO database"
 bht_top_18_eco,5357536+changes,bht_top,5_2_eco,-141.1,,-10.6,,,,,scratch: the same without the scan-enable nets: DRT-1231 three times on scan-enable pins (changed nets alone; with the nets of cells within 0.5 um of a changed cell; again after the nets round the failing pin); stopped
