@@ -109,3 +109,47 @@ Detailed route
 
 ``flow/bht_top/route.tcl`` on eight threads on this run's global-route stage, beside the
 ECO stage of run ``bht_top_18_eco`` on eight more.
+It took 1 h 47 min, its first iteration beside that ECO stage (which the out-of-memory
+killer stopped as this iteration ended) and the other three alone:
+
+=========== ================== ==================
+iteration   run bht_top_17     this run
+=========== ================== ==================
+0           63,330             67,619
+1           22,438             27,670
+2           21,631             27,396
+3           10,384             16,545
+=========== ================== ==================
+
+Counts of the router's report by location (markers by the lower left
+corner of their box):
+
+======================================= ============== ==============
+where                                   run 17         this run
+======================================= ============== ==============
+whole die                               10,384         16,545
+spine, y = 90 to 114 um                 9,019          15,097
+spine, x = 360 to 460 um                7,921          13,841
+======================================= ============== ==============
+
+The rest of the die holds about 2,500 in both. The timing gained at global route is
+bought with routing room in the stretch of the spine where the loop now gathers, as the
+first route's overflow foretold. The picture of this route is
+``runs/bht_top_19_route.png`` (supply nets hidden); its densest wiring is where the
+channel between columns 2 and 3 meets the spine.
+
+Routed timing
+-------------
+
+Extracted (``flow/bht_top/extract.tcl``, one minute) and timed at SS as the ECO stage
+opens, the route reads -147.8 ps of setup and -11.4 ps of hold at FF, with 1,555 slew
+violations. The credit loop is no longer the worst: the ten worst endpoints are the lane
+data into the column stages' ``req_data`` registers, 330 um from the ingress (-147.8 ps,
+port 1's ``chosen_slot[5]_reg`` to ``req_data[552]_reg`` in column 3), and
+``lane_valid[0]_reg`` into the enables of port 0's slot clock gates (-140.0 ps). On the
+first, the select's fanout tree to the 72 data bits' multiplexers takes 357 ps in four
+buffers of 30 to 41 fF each, and the lane wire to column 3 eight wire buffers and 465
+ps; the same path read -4.1 ps on the global route's parasitics (``chosen_slot[12]`` to
+``req_data[547]``), so the detailed route's detours round the hot spot cost most of the
+difference. The ECO stage's repair on the incremental global route took setup to -30.3
+ps (363 to 16 endpoints; -85.5 ps on run 17's route) and hold to +2.0 ps.
