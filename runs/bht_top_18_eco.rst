@@ -53,13 +53,17 @@ The router's pin access before each attempt reported no pin without access point
 pins share is the scan enable's tree, whose nets of up to 172 pins cross many of the
 router's work regions, and the fix follows that class of pin. The stage now destroys the
 wires of every net that reaches a scan-enable pin (405 nets besides the changed ones),
-and keeps a loop that, should DRT-1231 come again, destroys the nets round the failing
-pin's cell and starts the route again, at most ten times (``FLW-0910``). The loop was
-seen to work in the last case above: the route started again after the failure and ran
-on until the next one.
+and this run kept a loop that, should DRT-1231 come again, destroyed the nets round the
+failing pin's cell and started the route again in the same session, at most ten times.
+That loop was seen to restart in the last case above, but a restart keeps the failed
+attempt's markers (run ``bht_top_19_grt``), and the stage now stops instead, lists the
+cell, and runs again in a fresh session (``flow/bht_top/eco.tcl``, PINS WITHOUT ACCESS
+POINTS).
 
 With the scan-enable nets rerouted the first iteration ran to its end without DRT-1231,
-and so did the second:
+and so did the second (on the route of run ``bht_top_19_grt`` the same stage still
+stopped once, on a ``D`` pin, and its restart in the same session kept the failed
+attempt's markers; see that run's record):
 
 =========== ============ ==========
 iteration   violations   elapsed

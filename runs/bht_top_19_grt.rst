@@ -153,3 +153,24 @@ ps; the same path read -4.1 ps on the global route's parasitics (``chosen_slot[1
 ``req_data[547]``), so the detailed route's detours round the hot spot cost most of the
 difference. The ECO stage's repair on the incremental global route took setup to -30.3
 ps (363 to 16 endpoints; -85.5 ps on run 17's route) and hold to +2.0 ps.
+
+ECO stage
+---------
+
+``flow/bht_top/eco.tcl`` of commit ``40a57fc`` on eight threads on this route, alone on
+the machine. With every scan-enable net rerouted (395 nets besides the 3,258 that the
+repair changed), the router's first iteration still stopped, at 80% after 18 minutes,
+with DRT-1231 on a pin of another kind, ``u_ingress.g_port[1].g_slot[5].request[61]_reg/D``.
+The stage's loop destroyed the 19 nets round that register and started the route again,
+which then ran on. The restarted iteration counted from the failed attempt's 53,552
+markers and ended at 126,561 violations, about 73,000 more, so the router keeps the
+failed attempt's markers, and perhaps its partial wires, across a restart in one
+session; run ``bht_top_18_eco`` ended its first iteration at 53,084 without a restart.
+The second and third iterations of the restarted route ended at 90,396 and 87,238
+violations (21,493 after the second in run ``bht_top_18_eco``), so the restart is not
+clean: the failed attempt's wires seem to stay as well. The scan-enable rerouting does
+not remove DRT-1231 either. The stage now lists the failing pin's cell, stops with
+``FLW-0910``, and the make rule runs it again in a fresh session that first destroys the
+nets round every listed cell, at most ten times; that form has not run yet. This run
+was still routing when the session's work was landed, and its result is lost with the
+stop: no ECO database came of it.

@@ -132,8 +132,19 @@ $(TOP)/5_route.spef: $(TOP)/stamps/extract
 $(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SETUP) $(TOP_SDC) flow/bht_top/eco.tcl FORCE
 	$(call stamp)
 
+# A pin without an access point stops the stage with FLW-0910 after listing
+# its cell, and the stage runs again in a fresh session, at most ten times
+# (flow/bht_top/eco.tcl, PINS WITHOUT ACCESS POINTS).
 $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
-	$(call top_stage,eco,5_2_eco)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@rm -f $(TOP)/reports/5_2_eco_no_access.txt
+	@for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+		echo "$(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/5_2_eco.log, attempt $$attempt"; \
+		if $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/5_2_eco.log 2>&1; then exit 0; fi; \
+		grep -q 'FLW-0910' $(TOP)/logs/5_2_eco.log || { tail -20 $(TOP)/logs/5_2_eco.log; exit 1; }; \
+		cp $(TOP)/logs/5_2_eco.log $(TOP)/logs/5_2_eco_attempt$$attempt.log; \
+	done; \
+	tail -20 $(TOP)/logs/5_2_eco.log; exit 1
 
 # FINAL DATABASE, NETLIST AND GDS
 $(TOP)/stamps/final: $(TOP)/5_2_eco.odb $(TOP_SETUP) flow/bht_top/final.tcl FORCE

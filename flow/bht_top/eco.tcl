@@ -167,7 +167,10 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     # failing pin had lost their wires too (runs/bht_top_18_eco.rst). Every
     # failing pin lay on the scan enable's tree, whose nets of up to 172 pins
     # cross many of the router's work regions, so every net that reaches a
-    # scan-enable pin loses its wires and is routed anew.
+    # scan-enable pin loses its wires and is routed anew. That does not cover
+    # every case: on the route of run bht_top_19_grt the router stopped once
+    # more, on the D pin of an ingress slot register (see PINS WITHOUT ACCESS
+    # POINTS below).
     set scan_enable_nets 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -188,34 +191,49 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     # the stage stops after its sixth.
     set eco_end_iteration 5
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    # Should the router still find a pin without an access point, the nets
-    # of that pin's cell and of its neighbours within 1 um and one row lose
-    # their wires and the route starts again, as many as ten times; any
-    # other error stops the stage.
-    set attempt 0
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $reports_dir/5_2_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-                -droute_end_iter $eco_end_iteration
-        } message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
+    # PINS WITHOUT ACCESS POINTS
+    # Should the router still stop with DRT-1231, the stage writes the pin's
+    # cell to the list below and stops with FLW-0910, and the make rule runs
+    # the stage again in a fresh session, which first destroys the nets of
+    # every listed cell and of its neighbours within 1 um and one row. The
+    # route is not started again in the same session: there it kept the
+    # failed attempt's markers and, it seems, its wires (run bht_top_19_grt:
+    # 126,561, 90,396 and 87,238 violations after the first three iterations
+    # of a restart, against 53,084 and 21,493 without one in run
+    # bht_top_18_eco).
+    set no_access_list $reports_dir/5_2_eco_no_access.txt
+    if {[file exists $no_access_list]} {
+        set stream [open $no_access_list]
+        set listed [split [string trim [read $stream]] "\n"]
+        close $stream
+        set cells {}
+        foreach name $listed {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                utl::error FLW 909 "no cell $name from $no_access_list"
+            }
+            lappend cells $inst
+        }
+        set count [destroy_neighbour_wires $cells 1000 270]
+        utl::info FLW 911 "[llength $cells] cells whose pins had no access point; $count nets round them lose their wires"
+    }
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $reports_dir/5_2_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+            -droute_end_iter $eco_end_iteration
+    } message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
         if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
             utl::error FLW 907 "detailed route failed: $message"
         }
-        if {[incr attempt] > 10} {
-            utl::error FLW 908 "detailed route still finds pins without access points after ten attempts"
+        if {[$block findInst $inst_name] eq "NULL"} {
+            set inst_name [string map {\\ {}} $inst_name]
         }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            utl::error FLW 909 "no cell $inst_name for the pin without an access point"
-        }
-        set count [destroy_neighbour_wires [list $inst] 1000 270]
-        utl::warn FLW 910 "attempt $attempt: $inst_name/$pin_name has no access point; $count nets round it lose their wires"
+        set stream [open $no_access_list a]
+        puts $stream $inst_name
+        close $stream
+        utl::error FLW 910 "$inst_name/$pin_name has no access point; listed in $no_access_list for the next attempt"
     }
     filler_placement $fill_cells
     global_connect
