@@ -172,5 +172,5 @@ clean: the failed attempt's wires seem to stay as well. The scan-enable reroutin
 not remove DRT-1231 either. The stage now lists the failing pin's cell, stops with
 ``FLW-0910``, and the make rule runs it again in a fresh session that first destroys the
 nets round every listed cell, at most ten times; that form has not run yet. This run
-was still routing when the session's work was landed, and its result is lost with the
-stop: no ECO database came of it.
+was stopped in its fourth iteration to free the machine for the last CI run; no ECO
+database came of it.
