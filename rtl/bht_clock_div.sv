@@ -5,18 +5,19 @@ module bht_clock_div (
   input  logic core_rst_n,      // synchronized
   input  logic axi_rst_n,       // synchronized
   output logic axi_clk,
-  output logic divider_reset    // both domains in reset
+  output logic divider_reset    // both domains in reset, or the divider restarting
 );
 
+  logic both_reset;
   logic stop;
   logic enable;
+  logic restarting;
 
-  assign divider_reset = !core_rst_n && !axi_rst_n;
+  assign both_reset = !core_rst_n && !axi_rst_n;
 
-  // The divider stops one cycle after both resets are seen, so the AXI domain still gets
-  // a clock edge with its reset asserted before its clock stops.
+  // The divider stops one cycle after both resets are seen.
   always_ff @(posedge clk) begin
-    stop <= divider_reset;
+    stop <= both_reset;
   end
 
   always_ff @(posedge clk) begin
@@ -26,6 +27,18 @@ module bht_clock_div (
       enable <= !enable;
     end
   end
+
+  // A divider that powers up stopped gives the AXI domain no edge while both resets are held.
+  // So its reset lasts until the first axi_clk edge after the divider starts again.
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      restarting <= 1'b1;
+    end else if (enable) begin
+      restarting <= 1'b0;
+    end
+  end
+
+  assign divider_reset = both_reset || restarting;
 
   bht_clock_gate u_gate (
     .clk         (clk),

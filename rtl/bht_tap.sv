@@ -9,7 +9,7 @@ module bht_tap (
   // BIST CONTROLLER, ON CLK
   input  logic        bist_running,
   input  logic        bist_done,
-  input  logic [31:0] bist_fail,       // stable while bist_done is 1
+  input  logic [31:0] bist_fail,       // cleared with bist_done
   output logic        bist_run
 );
 
@@ -131,6 +131,16 @@ module bht_tap (
     .data_out (done_sync)
   );
 
+  // The flags clear on clk as done falls, two edges before done_sync does. They are copied only
+  // while done_sync is 0, so a capture that reads done 1 reads the flags of the run that set it.
+  logic [31:0] fail_copy;
+
+  always_ff @(posedge jtag_tck) begin
+    if (!done_sync) begin
+      fail_copy <= bist_fail;
+    end
+  end
+
   // DATA REGISTERS
   // One shift register serves every instruction, with TDI entering at the top bit of the
   // selected register's length.
@@ -154,7 +164,7 @@ module bht_tap (
         case (instruction)
           IDCODE:      dr_shift <= {2'b00, IDCODE_VALUE};
           BIST_CTRL:   dr_shift <= {33'd0, bist_run};
-          BIST_STATUS: dr_shift <= {bist_fail, done_sync, running_sync};
+          BIST_STATUS: dr_shift <= {fail_copy, done_sync, running_sync};
           default:     dr_shift <= '0;
         endcase
       end else if (state == SHIFT_DR) begin

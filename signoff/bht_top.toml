@@ -86,7 +86,7 @@ reason = "BIST running and done enter the TAP through bht_sync"
 [[crossing]]
 scheme = "other"
 from = ["bist_fail_flags*"]
-reason = "the fail flags are stable whenever done reads 1, and BIST_STATUS is read with done"
+reason = "the TAP copies the fail flags only while its synchronized done reads 0, after they have held still for at least one jtag_tck cycle, and holds the copy while done reads 1, so BIST_STATUS reads stable flags whenever it reads done 1"
 
 # SCAN
 # The RTL feeds every slice's scan_in from the top's scan_in ports, and the
