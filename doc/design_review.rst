@@ -270,7 +270,8 @@ missing. The statuses rest on these runs:
        ``DEALLOC_ERROR_COUNT`` counts low. Found by reading the RTL.
      - minor
      - The count holds 65,535, so an event is dropped only when those already waiting
-       will saturate the counter. The specification states the lag and the limit.
+       will saturate the counter, unless ``CLEAR`` is written before they have been
+       reported. The specification states the lag and the limit.
      - hazards run (24 cycles of double errors, counted exactly)
      - closed on the RTL. The run reads 55 events, and with the count of 7 it read 38.
        The slice with the wider count signs off (run ``bht_slice_16_signoff``).

@@ -108,11 +108,12 @@ writes and reads it back.
 TAP
 ---
 
-The TAP is a complete IEEE 1149.1 TAP with BYPASS and IDCODE, so the four clusters can be
-chained on the chip's TAP chain. Its instructions and registers are in the interface
-specification, section "TAP". ``jtag_tck`` runs at up to 50 MHz, ``jtag_trst_n`` resets
-the TAP asynchronously, and ``jtag_tdo`` changes on the falling edge of ``jtag_tck``.
-During scan test the tester holds ``jtag_trst_n`` low.
+The TAP follows IEEE 1149.1 for its controller, instruction register, BYPASS and IDCODE,
+so the four clusters can be chained on the chip's TAP chain. It has no boundary-scan
+register, so SAMPLE, PRELOAD and EXTEST are not provided. Its instructions and registers
+are in the interface specification, section "TAP". ``jtag_tck`` runs at up to 50 MHz,
+``jtag_trst_n`` resets the TAP asynchronously, and ``jtag_tdo`` changes on the falling
+edge of ``jtag_tck``. During scan test the tester holds ``jtag_trst_n`` low.
 
 BIST
 ----

@@ -55,7 +55,7 @@ cause kind   meaning
 4     retry  the line has a logged requester (logged-line filter); request logged
 5     retry  granted resend killed by an address hit or a claim; its word stays at the head
 6     reject class queue full; the request is not logged
-7     reject request parity error; nothing else happens
+7     reject request parity error; counted as a reject, nothing else happens
 ===== ====== ======================================================================
 
 A requester that gets a retry waits for its grant and then resends the same request with
@@ -88,7 +88,8 @@ bits     field      meaning
 The slice's own ``mem_data[92:0]`` is bits [92:0] of this message.
 The tag holds the entry index in its low ``E = clog2(TRACKER_ENTRIES)`` bits and the
 entry's generation in bits [11:E]. The generation of an entry counts up by one, modulo
-its width, at every allocation of that entry, and is 0 after reset.
+its width, at every allocation of that entry, and is 0 after reset, so the first
+allocation of an entry after reset carries generation 1.
 
 Deallocation (``mem_deallocN_data[15:0]``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,16 +276,18 @@ Grants
 ~~~~~~
 
 In each cycle, independently of the decision, the slice issues at most one grant. A class
-is eligible when its queue is not empty and it has no grant outstanding. A grant needs a
-free entry and a grant credit. The grant reserves the highest-numbered free entry and is
-sent for the word at the head of the class queue. The word stays at the head until its
-resend is accepted, so a class has at most one grant outstanding and its words are granted
-and accepted in the order in which they were logged.
+is eligible when its queue is not empty and it has no grant outstanding. A word pushed
+into an empty class queue makes its class eligible from the second cycle after its
+decision. A grant needs a free entry and a grant credit. The grant reserves the
+highest-numbered free entry and is sent for the word at the head of the class queue. The
+word stays at the head until its resend is accepted, so a class has at most one grant
+outstanding and its words are granted and accepted in the order in which they were logged.
 
 Among eligible classes, a class whose head word has waited at least
 ``cfg_starve_threshold`` units of 32 cycles (``(counter[9:5] - age) mod 32``) is promoted.
 Promoted classes come first. Within the promoted classes, and otherwise among all eligible
-classes, the choice is round-robin, starting after the class granted last.
+classes, the choice is round-robin, starting after the class granted last. After a core
+reset the search starts at class 0.
 
 If a grant and a new request want the last free entry in the same cycle, the grant takes
 it and the request is retried with cause 3.
@@ -372,10 +375,12 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are asserted asynchronously. Each enters a synchronizer on
 ``clk`` whose output is followed by two plain registers, and the domain's logic is reset
-only from the second, so that a reset takes effect 3 cycles after its pin falls and ends
-3 to 4 cycles after its pin rises, at a clock edge. In test mode the pins reset the logic
-directly. ``jtag_trst_n`` resets the TAP controller, its instruction register and the BIST
-control bits asynchronously.
+only from the second, so that a reset takes effect 3 cycles after its pin falls and ends 3
+to 4 cycles after its pin rises, at a clock edge. A pulse of any width on either pin
+resets its domain. From the fall of ``axi_rst_n`` until its reset ends, the AXI4-Lite
+master keeps its valids low and ignores ``axi_bvalid`` and ``axi_rvalid``. In test mode
+the pins reset the logic directly. ``jtag_trst_n`` resets the TAP controller, its
+instruction register and the BIST control bits asynchronously.
 
 ================= ==================================================================================
 reset alone       effect
@@ -385,15 +390,19 @@ reset alone       effect
                   No request is buffered, ``mesh_reqN_credit`` stays 0 until 16 cycles after the reset
                   ends, ``mem_reqN_valid`` is 0, and deallocations are ignored. The AXI registers and
                   the TAP keep their state, and AXI4-Lite transfers go on.
-``axi_rst_n``     The AXI4-Lite slave and ``CTRL`` return to reset; ``axi_awready``, ``axi_wready`` and
-                  ``axi_arready`` are 0 while it is asserted, and a transfer in progress is lost.
-                  The slices see the default threshold 3 cycles after it ends. Traffic goes on.
+``axi_rst_n``     The AXI4-Lite slave, ``CTRL`` and ``SCRATCH`` return to reset, and a transfer in
+                  progress is lost. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 from
+                  3 cycles after the pin falls until the reset ends. The slices see the default
+                  threshold 3 cycles after it ends. Traffic goes on.
 ``jtag_trst_n``   The TAP goes to Test-Logic-Reset with ``IDCODE`` selected and clears ``BIST_CTRL``.
                   A BIST run already started goes on to its end. Traffic goes on.
 ================= ==================================================================================
 
 The divider that makes ``axi_clk`` stops only while ``rst_n`` and ``axi_rst_n`` are both
-asserted, so a reset of either domain alone leaves the other's clock running.
+asserted, so a reset of either domain alone leaves the other's clock running. When the
+divider starts again, the AXI domain is held in reset until the first ``axi_clk`` edge, so
+the AXI4-Lite slave, ``CTRL``, ``SCRATCH`` and ``axi_clk_phase`` are reset whatever state
+the divider powered up in.
 
 After ``rst_n`` the neighbours, whose port logic shares this reset, issue their credits
 afresh, and no deallocation of an entry allocated before the reset can arrive.
@@ -407,11 +416,16 @@ controller then waits until the cluster is idle: every slice not busy, no reques
 in the top, and no response, grant or memory request in the top. Only then does it start,
 and from then on the top returns no mesh request credits and issues no buffered request to
 a slice, until the run ends. Requests sent with credits the mesh stop already holds are
-buffered and issued after the run. At the end every queue is empty, as before. A run takes
-10 x 256 operations and some cycles more. Under traffic that never stops, the run waits.
+buffered and issued after the run. A run that starts before the 16 initial credits have
+been sent holds back the rest until it ends. At the end every queue is empty, as before. A
+run takes 10 x 256 operations and some cycles more. Under traffic that never stops, the
+run waits.
 
 Each SRAM wrapper compares the read data against the expected pattern and keeps a sticky
 fail flag. The flags are cleared when a run starts.
+
+A rise of ``run`` while a run waits or runs is ignored. The outcome of a rise of ``run``
+during a core reset is free.
 
 AXI4-Lite registers
 -------------------
@@ -449,15 +463,19 @@ A slice reports its ignored deallocations on ``sts_dealloc_error`` and its dropp
 words on ``sts_parity_error``, one event a cycle on each. Two deallocations and four
 dropped words can come in one cycle, so the surplus waits in a count of up to 65,535 in
 the slice and is reported later. ``DEALLOC_ERROR_COUNT`` and ``PARITY_ERROR_COUNT`` can
-therefore trail the events by as many cycles as are waiting, and events still waiting
-when ``CLEAR`` is written are counted after it. An event is dropped only while its count
-is full, and the 65,535 events then waiting are enough to saturate the counter, so a
-reading below 0xFFFF misses no event once the waiting ones have been reported.
+therefore trail the events by as many cycles as are waiting, and events still waiting when
+``CLEAR`` is written are counted after it. An event is dropped only while its count is
+full, and the 65,535 events then waiting are enough to saturate the counter, so, unless
+``CLEAR`` has been written since an event was dropped, a reading below 0xFFFF misses no
+event once the waiting ones have been reported.
 
 TAP
 ---
 
-IEEE 1149.1 with a 4-bit instruction register. Instructions not in the table select BYPASS.
+The TAP follows IEEE 1149.1 for its controller, instruction register, BYPASS and IDCODE.
+It has no boundary-scan register, so SAMPLE, PRELOAD and EXTEST are not provided. The
+instruction register is 4 bits wide, and every code not in the table selects BYPASS, the
+all-zeros code included.
 
 =============== ====== ======= ===================================================================
 instruction     code   length  data register
@@ -494,7 +512,8 @@ H6   push and pop of one class queue in one cycle      cannot happen: both come 
 H7   full class queue                                  the request is rejected with cause 6
 H8   deallocation of an entry that is not live, or     ignored, ``sts_dealloc_error`` pulses
      not yet sent, or of an old generation
-H9   one entry deallocated on both ports in one cycle  port 0's frees it; port 1's is ignored as in H8
+H9   one entry deallocated on both ports in one cycle  each is judged as in H8, port 0's first, so the entry is
+                                                       freed at most once
 H10  configuration write under traffic                 the new threshold applies from the cycle it reaches the
                                                        slice; no decision is lost
 H11  reset of one domain while the others run          see the reset table

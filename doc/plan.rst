@@ -137,7 +137,7 @@ the interface specification (section "Slice decision") see to it:
 
 - The logged-line filter retries a new request whose bucket holds a logged request, and
   keeps the count up until that request's resend is accepted. No newcomer overtakes a
-  logged requester.
+  logged requester of its own class.
 - A granted resend that hits a live entry is killed (cause 5). It returns its reserved
   entry, and its word stays at the head of its class queue with its original age.
 - A class whose granted resend is killed claims the bucket of the resend's address.
@@ -278,11 +278,12 @@ cycle register                                                     place
 Eight cycles leave two of the ten that the specification allows. A grant is chosen in a
 decision cycle and follows the same path as a response from the output register on.
 
-An accepted request's memory request leaves the slice's ``mem_`` register in cycle 6 at
-the earliest, enters the lane buffer of its chain stage in cycle 7 and the chain register
-of its column in cycle 8, and passes one chain register per column further east. The
-chain register of column 3 drives the ``mem_reqN`` pins, so the request is there in cycle
-8 (column 3) to 11 (column 0). A deallocation on the pins in
+The tracker sends an entry on ``mem_`` only once its fields are written, a cycle after the
+decision register. An accepted request's memory request therefore leaves the slice's
+``mem_`` register in cycle 7 at the earliest, enters the lane buffer of its chain stage in
+cycle 8 and the chain register of its column in cycle 9, and passes one chain register per
+column further east. The chain register of column 3 drives the ``mem_reqN`` pins, so the
+request is there in cycle 9 (column 3) to 12 (column 0). A deallocation on the pins in
 cycle 0 is in the ingress register in cycle 1, in the row register in cycle 2 and in
 the slice's input register in cycle 3, so its entry is free for decisions from cycle 4.
 
@@ -833,7 +834,7 @@ than 32.
 
 The throughput goal holds across that range, provided deallocations return within 40
 cycles of their memory requests, the bound that the workload uses. An
-entry then lives about 50 cycles from its accept (4 to 7 cycles to the memory pins, 40
+entry then lives about 50 cycles from its accept (5 to 8 cycles to the memory pins, 40
 to the deallocation and 4 more to free it), so a slice at 0.25 requests per cycle holds about 13
 entries on average. A 24-entry tracker keeps 11 entries for fluctuation and the rows'
 memory backlog, so it retries a larger share of the workload than a 32-entry one without
@@ -913,8 +914,9 @@ hotspot         both ports to one slice until its tracker fills. Prints ``FIGURE
                 exactly one grant
 pairs           the two ports on the two slices of one column, both at full rate, then on two slices of
                 one row, limited to one memory request per cycle and shared round-robin
-handoff         many requesters on one hot line. No newcomer overtakes a logged requester, order holds
-                within each class, and each handoff of the line takes at most 80 cycles (below)
+handoff         many requesters on one hot line. No newcomer overtakes a logged requester of its own
+                class, order holds within each class, and each handoff of the line takes at most 80
+                cycles (below)
 backpressure    the mesh withholds response credits and the memory pipeline drops ready in mid-traffic,
                 with nothing lost or duplicated
 resets          each reset alone in mid-traffic, with the neighbour models reset with ``rst_n`` and the
