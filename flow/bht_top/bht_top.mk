@@ -112,8 +112,11 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb $(TOP_SETUP) $(TOP_SDC) flow/bht_top/global_route.tcl flow/bht_top/clock_route.tcl FORCE
 	$(call stamp)
 
+# Hold is repaired again in a second session with the FF corner alone.
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(call top_stage,global_route,5_1_grt)
+	CORNER=FF $(TOP_OPENROAD) flow/bht_top/global_route.tcl > $(TOP)/logs/5_1_grt_hold.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/5_1_grt_hold.log; exit 1; }
 
 $(TOP)/stamps/route: $(TOP)/5_1_grt.odb $(TOP_SETUP) flow/bht_top/route.tcl FORCE
 	$(call stamp)
@@ -129,22 +132,31 @@ $(TOP)/stamps/extract: $(TOP)/5_route.odb $(TOP_SETUP) flow/bht_top/extract.tcl 
 $(TOP)/5_route.spef: $(TOP)/stamps/extract
 	$(call top_stage,extract,5_route_extract)
 
-$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SETUP) $(TOP_SDC) flow/bht_top/eco.tcl FORCE
+$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SETUP) $(TOP_SDC) flow/bht_top/eco.tcl flow/bht_top/extract.tcl FORCE
 	$(call stamp)
 
 # A pin without an access point stops the stage with FLW-0910 after listing
 # its cell, and the stage runs again in a fresh session, at most ten times
-# (flow/bht_top/eco.tcl, PINS WITHOUT ACCESS POINTS).
+# (flow/bht_top/eco.tcl, PINS WITHOUT ACCESS POINTS). The stage's database
+# is then extracted, and hold is repaired again in a session with the FF
+# corner alone, which may stop and run again in the same way.
+define eco_attempts
+	@rm -f $(TOP)/reports/$(2)_no_access.txt
+	@for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+		echo "$(1) $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/$(2).log, attempt $$attempt"; \
+		if $(1) $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/$(2).log 2>&1; then exit 0; fi; \
+		grep -q 'FLW-0910' $(TOP)/logs/$(2).log || { tail -20 $(TOP)/logs/$(2).log; exit 1; }; \
+		cp $(TOP)/logs/$(2).log $(TOP)/logs/$(2)_attempt$$attempt.log; \
+	done; \
+	tail -20 $(TOP)/logs/$(2).log; exit 1
+endef
+
 $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	@rm -f $(TOP)/reports/5_2_eco_no_access.txt
-	@for attempt in 1 2 3 4 5 6 7 8 9 10; do \
-		echo "$(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/5_2_eco.log, attempt $$attempt"; \
-		if $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/5_2_eco.log 2>&1; then exit 0; fi; \
-		grep -q 'FLW-0910' $(TOP)/logs/5_2_eco.log || { tail -20 $(TOP)/logs/5_2_eco.log; exit 1; }; \
-		cp $(TOP)/logs/5_2_eco.log $(TOP)/logs/5_2_eco_attempt$$attempt.log; \
-	done; \
-	tail -20 $(TOP)/logs/5_2_eco.log; exit 1
+	$(call eco_attempts,CORNER=SS_FF,5_2_eco)
+	STAGE=5_2_eco $(TOP_OPENROAD) flow/bht_top/extract.tcl > $(TOP)/logs/5_2_eco_extract.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/5_2_eco_extract.log; exit 1; }
+	$(call eco_attempts,CORNER=FF,5_2_eco_hold)
 
 # FINAL DATABASE, NETLIST AND GDS
 $(TOP)/stamps/final: $(TOP)/5_2_eco.odb $(TOP_SETUP) flow/bht_top/final.tcl FORCE

@@ -7,7 +7,22 @@ set upper_route_adjustment 0.10
 # eight threads, pinned so that its result repeats.
 set_thread_count 8
 
-load_top_stage 5_route {SS FF}
+# HOLD AT FF ALONE
+# Run with CORNER=FF, the stage reads its own database again with the FF
+# corner alone, on that database's extracted parasitics, and repairs hold on
+# every endpoint, the captures on axi_clk among them (see the clock stage).
+# Setup is not timed there, since SS is not loaded: the final reports read it.
+set hold_session [expr {[from_env CORNER ""] eq "FF"}]
+if {$hold_session} {
+    set stage 5_2_eco
+    set stage_corners {FF}
+    set attempt_name 5_2_eco_hold
+} else {
+    set stage 5_route
+    set stage_corners {SS FF}
+    set attempt_name 5_2_eco
+}
+load_top_stage $stage $stage_corners
 set_level_layers
 set_kit_dont_use 0
 set block [ord::get_db_block]
@@ -19,26 +34,41 @@ file mkdir $reports_dir
 # count from the mean clock arrival of the routed trees. The SPEF comes from
 # a session of its own (flow/bht_top/extract.tcl): extraction in this one
 # would drop the router's patches from the database that the stage saves.
-set spef [level_dir $level]/5_route.spef
+set spef [level_dir $level]/$stage.spef
 if {![file exists $spef]} {
     utl::error FLW 905 "no extracted parasitics of the routed top: $spef"
 }
-foreach corner {SS FF} {
+foreach corner $stage_corners {
     read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 
-# Hold on the captures of axi_clk is left out of this two-corner session,
-# which mixes that clock's latency between the corners, as in the clock
-# stage's repair. The final reports time each corner alone.
-set_false_path -hold -to [get_clocks axi_clk]
-set setup_before [sta::worst_slack -max -corner SS]
+# The decision to repair reads hold on every endpoint. In the two-corner
+# session that reading takes the captures on axi_clk at SS latency, so it
+# can call for a repair that the FF session would not.
 set hold_before [sta::worst_slack -min -corner FF]
-set slew_before [sta::max_slew_violation_count]
-set cap_before [sta::max_capacitance_violation_count]
-utl::info FLW 901 [format "routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew and %d capacitance violations" \
-    $setup_before $hold_before $slew_before $cap_before]
+set report [open $reports_dir/5_2_eco.txt [expr {$hold_session ? "a" : "w"}]]
+if {$hold_session} {
+    set needs_repair [expr {$hold_before < 0}]
+    utl::info FLW 912 [format "ECO route: hold WNS %.1f ps at FF alone, every endpoint" $hold_before]
+    puts $report [format "after the ECO route, extracted: hold WNS %.1f ps at FF alone, every endpoint" $hold_before]
+} else {
+    # Hold on the captures of axi_clk is left out of the repair in this
+    # two-corner session, which mixes that clock's latency between the
+    # corners, as in the clock stage's repair. The FF session repairs them.
+    set_false_path -hold -to [get_clocks axi_clk]
+    set setup_before [sta::worst_slack -max -corner SS]
+    set hold_repaired [sta::worst_slack -min -corner FF]
+    set slew_before [sta::max_slew_violation_count]
+    set cap_before [sta::max_capacitance_violation_count]
+    set needs_repair [expr {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before}]
+    set line [format "routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF on every endpoint (%.1f ps without the captures on axi_clk), %d slew and %d capacitance violations" \
+        $setup_before $hold_before $hold_repaired $slew_before $cap_before]
+    utl::info FLW 901 $line
+    puts $report $line
+}
+close $report
 
 # REPAIR
 # Only a routed top that misses timing, slew or capacitance is touched. The
@@ -105,7 +135,7 @@ proc destroy_neighbour_wires {cells dx dy} {
     return $count
 }
 
-if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
+if {$needs_repair} {
     remove_fillers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
@@ -118,13 +148,15 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin
-    # A trial of this repair on the top's first detailed route, without a
-    # bound on its passes, had not finished its first pass after 25 minutes;
-    # the bound is the global-route stage's.
-    set_kit_dont_use 1
-    repair_timing -setup -repair_tns 100 -max_passes 10
-    set_kit_dont_use 0
+    if {!$hold_session} {
+        repair_design -slew_margin $slew_margin
+        # A trial of this repair on the top's first detailed route, without a
+        # bound on its passes, had not finished its first pass after 25
+        # minutes; the bound is the global-route stage's.
+        set_kit_dont_use 1
+        repair_timing -setup -repair_tns 100 -max_passes 10
+        set_kit_dont_use 0
+    }
     repair_timing -hold -hold_margin $hold_margin
 
     # Only new and resized cells move in legalization: every other placed
@@ -143,7 +175,7 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_2_eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/${attempt_name}_congestion.rpt
 
     set after [net_signatures]
     set rerouted 0
@@ -171,8 +203,10 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     # every case: on the route of run bht_top_19_grt the router stopped once
     # more, on the D pin of an ingress slot register (see PINS WITHOUT ACCESS
     # POINTS below).
+    # The FF session's few hold buffers leave the scan enable's tree alone.
     set scan_enable_nets 0
     foreach net [$block getNets] {
+        if {$hold_session} break
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getName] eq "SE"} {
@@ -188,8 +222,9 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     # the fourth it repairs the violations that remain, the first route's
     # among them. Each such iteration took about an hour on the top's first
     # route (run bht_top_12_route) and 22 minutes in run bht_top_18_eco, so
-    # the stage stops after its sixth.
-    set eco_end_iteration 5
+    # the stage stops after its sixth. The FF session stops after the third,
+    # once its own nets are routed.
+    set eco_end_iteration [expr {$hold_session ? 2 : 5}]
     set_routing_layers -signal $signal_layers -clock $clock_layers
     # PINS WITHOUT ACCESS POINTS
     # Should the router still stop with DRT-1231, the stage writes the pin's
@@ -201,7 +236,7 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     # 126,561, 90,396 and 87,238 violations after the first three iterations
     # of a restart, against 53,084 and 21,493 without one in run
     # bht_top_18_eco).
-    set no_access_list $reports_dir/5_2_eco_no_access.txt
+    set no_access_list $reports_dir/${attempt_name}_no_access.txt
     if {[file exists $no_access_list]} {
         set stream [open $no_access_list]
         set listed [split [string trim [read $stream]] "\n"]
@@ -219,7 +254,7 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
     }
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $reports_dir/5_2_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+        detailed_route -output_drc $reports_dir/${attempt_name}_drc.rpt -drc_report_iter_step 1 -verbose 1 \
             -droute_end_iter $eco_end_iteration
     } message]
     set output [utl::teeStringEnd]
@@ -247,5 +282,7 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before} {
 
 # UNTOUCHED
 # A top that needs no repair goes on as the router wrote it.
-report_cells $level 5_2_eco
-file copy -force [stage_db $level 5_route] [stage_db $level 5_2_eco]
+if {!$hold_session} {
+    report_cells $level 5_2_eco
+    file copy -force [stage_db $level 5_route] [stage_db $level 5_2_eco]
+}

@@ -4,6 +4,62 @@ source flow/bht_top/clock_route.tcl
 # Global-route adjustment of M6 and M7, which carry no pins at the top.
 set upper_route_adjustment 0.10
 
+# HOLD AT FF ALONE
+# Run with CORNER=FF, the script loads the stage's database with the FF
+# corner alone, times it on the global route's guides and repairs hold on
+# every endpoint, the captures on axi_clk among them (see the clock stage).
+# The new and resized cells are legalized inside the router's incremental
+# mode, as in the repair below. Setup is not timed here, since SS is not
+# loaded: the detailed route's ECO stage reads it.
+if {[from_env CORNER ""] eq "FF"} {
+    load_top_stage 5_1_grt {FF}
+    set_level_layers
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
+    foreach {layer adjustment} $pin_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    estimate_parasitics -global_routing
+    set ::clock_tree_built 1
+    read_constraints $flow_sdc
+    set_kit_dont_use 0
+    set block [ord::get_db_block]
+    set hold_before [sta::worst_slack -min]
+    set report [open $reports_dir/5_1_grt.txt a]
+    puts $report [format "hold WNS %.1f ps at FF alone, every endpoint, before its repair" $hold_before]
+    if {$hold_before < $hold_margin} {
+        set masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $hold_margin
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+            if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_1_grt_congestion_hold.rpt
+        check_placement -verbose
+        global_connect
+    }
+    set hold_wns [sta::worst_slack -min]
+    puts $report [format "hold WNS %.1f ps at FF alone, every endpoint" $hold_wns]
+    close $report
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+        -fields {fanout cap slew} -digits 1 > $reports_dir/5_1_grt_hold.txt
+    report_tns -min
+    save_stage $level 5_1_grt
+    exit
+}
+
 # The port budgets count from the registers' mean clock arrival, so the
 # SDC is read once the wires have an estimate.
 load_top_stage 4_cts {SS FF}
@@ -16,7 +72,7 @@ file mkdir $reports_dir
 
 # Hold on the captures of axi_clk is left out of this two-corner session,
 # which mixes that clock's latency between the corners, as in the clock
-# stage's repair.
+# stage's repair. They are repaired in the FF session above.
 set_false_path -hold -to [get_clocks axi_clk]
 
 # GLOBAL ROUTE
@@ -133,7 +189,7 @@ set hold_wns [sta::worst_slack -min -corner FF]
 set report [open $reports_dir/5_1_grt.txt w]
 puts $report [format "setup WNS %.1f ps at SS" $setup_wns]
 puts $report [format "setup TNS %.1f ps at SS" [sta::total_negative_slack -max -corner SS]]
-puts $report [format "hold WNS %.1f ps at FF, captures on axi_clk left out" $hold_wns]
+puts $report [format "hold WNS %.1f ps at FF, captures on axi_clk left out (two corners)" $hold_wns]
 close $report
 report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 >> $reports_dir/5_1_grt.txt
