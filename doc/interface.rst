@@ -398,11 +398,11 @@ reset alone       effect
                   A BIST run already started goes on to its end. Traffic goes on.
 ================= ==================================================================================
 
-The divider that makes ``axi_clk`` stops only while ``rst_n`` and ``axi_rst_n`` are both
-asserted, so a reset of either domain alone leaves the other's clock running. When the
-divider starts again, the AXI domain is held in reset until the first ``axi_clk`` edge, so
-the AXI4-Lite slave, ``CTRL``, ``SCRATCH`` and ``axi_clk_phase`` are reset whatever state
-the divider powered up in.
+The divider that makes ``axi_clk`` runs through every reset, so the AXI4-Lite slave,
+``CTRL``, ``SCRATCH`` and ``axi_clk_phase`` are reset by their own clock whatever state
+the divider powered up in. When both resets have been asserted together, the divider
+starts again from a fixed phase as the first of them ends, with one longer low time of
+``axi_clk``.
 
 After ``rst_n`` the neighbours, whose port logic shares this reset, issue their credits
 afresh, and no deallocation of an entry allocated before the reset can arrive.

@@ -6,7 +6,7 @@ module bht_axi_regs
   input  logic                     axi_rst_n,       // synchronized, used synchronously
   input  logic                     clk,
   input  logic                     rst_n,           // core reset, synchronized
-  input  logic                     divider_reset,   // both resets asserted, or the divider restarting
+  input  logic                     divider_reset,   // both resets asserted
 
   // AXI4-LITE SLAVE
   input  logic [11:0]              axi_awaddr,
@@ -81,7 +81,7 @@ module bht_axi_regs
   assign axi_wready = write_ready;
 
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n || divider_reset) begin
+    if (!axi_rst_n) begin
       write_ready <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
@@ -161,7 +161,7 @@ module bht_axi_regs
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n || divider_reset) begin
+    if (!axi_rst_n) begin
       read_ready <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rresp <= OKAY;

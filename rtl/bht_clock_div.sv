@@ -5,40 +5,28 @@ module bht_clock_div (
   input  logic core_rst_n,      // synchronized
   input  logic axi_rst_n,       // synchronized
   output logic axi_clk,
-  output logic divider_reset    // both domains in reset, or the divider restarting
+  output logic divider_reset    // both domains in reset
 );
 
-  logic both_reset;
-  logic stop;
+  logic both_held;
   logic enable;
-  logic restarting;
 
-  assign both_reset = !core_rst_n && !axi_rst_n;
+  assign divider_reset = !core_rst_n && !axi_rst_n;
 
-  // The divider stops one cycle after both resets are seen.
+  // The divider runs through every reset, so the AXI domain's registers are reset by their own
+  // clock whatever its flops power up with. When the two resets stop overlapping it starts again
+  // from a fixed phase, with one longer low time and never a short pulse.
   always_ff @(posedge clk) begin
-    stop <= both_reset;
+    both_held <= divider_reset;
   end
 
   always_ff @(posedge clk) begin
-    if (stop) begin
+    if (both_held && !divider_reset) begin
       enable <= 1'b0;
     end else begin
       enable <= !enable;
     end
   end
-
-  // A divider that powers up stopped gives the AXI domain no edge while both resets are held.
-  // So its reset lasts until the first axi_clk edge after the divider starts again.
-  always_ff @(posedge clk) begin
-    if (stop) begin
-      restarting <= 1'b1;
-    end else if (enable) begin
-      restarting <= 1'b0;
-    end
-  end
-
-  assign divider_reset = both_reset || restarting;
 
   bht_clock_gate u_gate (
     .clk         (clk),
