@@ -401,8 +401,8 @@ reset alone       effect
 The divider that makes ``axi_clk`` runs through every reset, so the AXI4-Lite slave,
 ``CTRL``, ``SCRATCH`` and ``axi_clk_phase`` are reset by their own clock whatever state
 the divider powered up in. When both resets have been asserted together, the divider
-starts again from a fixed phase as the first of them ends, with one longer low time of
-``axi_clk``.
+starts again from a fixed phase as the first of them ends, which can lengthen one low
+time of ``axi_clk``.
 
 After ``rst_n`` the neighbours, whose port logic shares this reset, issue their credits
 afresh, and no deallocation of an entry allocated before the reset can arrive.

@@ -17,8 +17,8 @@ IR_INPUTS = TOP_ODB=$(FINAL_TOP_ODB) TOP_SPEF=$(FINAL_TOP_SPEF)
 IR_LINES = '^(PASS|FAIL|slice load|top load|analysed load|[0-9]+ passed)'
 
 .PHONY: flat-timing clock-insertion ir-scaled flat-timing-bad clock-insertion-bad ir-scaled-bad \
-	chain-balance slvt-share-top scan-wiring-top four-state-sim throughput-entries \
-	signoff-slice-build signoff-slice-run signoff-top-run signoff
+	chain-balance slvt-share-top scan-wiring-top four-state-sim power-up-sim power-up-sim-bad \
+	throughput-entries signoff-slice-build signoff-slice-run signoff-top-run signoff
 
 # Flat timing runs in OpenSTA, one mode and corner a session, three at once.
 flat-timing:
@@ -84,6 +84,19 @@ scan-wiring-top:
 four-state-sim:
 	scripts/four_state_sim.sh
 
+power-up-sim:
+	scripts/power_up_sim.sh
+
+# With a divider that stops in reset, the forced power-up state must leave the
+# slave's valids high through the reset and CTRL at the value it powered up with.
+power-up-sim-bad:
+	@mkdir -p build/power_up
+	@! scripts/power_up_sim.sh --patch tests/cases/power_up_divider_stops_in_reset.patch \
+		> build/power_up/power_up_sim_bad.log 2>&1
+	@grep "^FAIL" build/power_up/power_up_sim_bad.log
+	@grep -q "^FAIL forced, stop at 1: .*axi_bvalid .*axi_rvalid not 0 .*CTRL reads 0000001d" \
+		build/power_up/power_up_sim_bad.log
+
 throughput-entries:
 	scripts/throughput_entries.sh
 
@@ -107,7 +120,7 @@ signoff-top-run:
 SIGNOFF_ITEMS := deps signoff-slice-build top-final signoff-slice-run signoff-top-run \
 	flat-timing clock-insertion ir-scaled scan-shift-slice scan-shift-top check-slice-final \
 	chain-balance slvt-share-top scan-wiring-top check-floorplan check-top-floorplan \
-	bist-final four-state-sim throughput-entries
+	bist-final four-state-sim power-up-sim throughput-entries
 
 signoff:
 	@mkdir -p $(CHECKS)/signoff

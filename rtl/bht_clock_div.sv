@@ -15,7 +15,7 @@ module bht_clock_div (
 
   // The divider runs through every reset, so the AXI domain's registers are reset by their own
   // clock whatever its flops power up with. When the two resets stop overlapping it starts again
-  // from a fixed phase, with one longer low time and never a short pulse.
+  // from a fixed phase, with at most one longer low time and never a short pulse.
   always_ff @(posedge clk) begin
     both_held <= divider_reset;
   end

@@ -80,6 +80,10 @@ step top-synth make top-synth
 signoff_step top-early "SIGNOFF PARTIAL" signoff/bht_top.toml --early build/bht_top/1_synth.v \
   --out build/signoff/ci_top_early
 
+# POWER-UP SIMULATION, BESIDE THE FUNCTION RUNS
+step power-up-sim make power-up-sim
+step power-up-sim-catches make power-up-sim-bad
+
 wait $top_function
 judge_signoff top-function "SIGNOFF PARTIAL" $? $((SECONDS - start))
 wait $slice_function

@@ -62,9 +62,19 @@ module bht_jtag_driver (
   endtask
 
   task automatic shift_dr(input logic [63:0] data, input int length, output logic [63:0] captured);
-    captured = '0;
+    enter_capture_dr();
+    shift_dr_from_capture(data, length, captured);
+  endtask
+
+  // A DR scan can be split in Capture-DR, with TCK resting low between the halves. The
+  // register is captured on the first rising edge of the second half.
+  task automatic enter_capture_dr();
     step(1'b1);
     step(1'b0);
+  endtask
+
+  task automatic shift_dr_from_capture(input logic [63:0] data, input int length, output logic [63:0] captured);
+    captured = '0;
     step(1'b0);
     for (int i = 0; i < length; i++) begin
       clock(i == length - 1, data[i], captured[i]);

@@ -1437,6 +1437,32 @@ module bht_tb;
     end
   endtask
 
+  // The run bit is lowered again at once, so a later core reset leaves no rise behind.
+  task automatic run_bist_to_done(logic [31:0] expected_fails);
+    logic [63:0] captured;
+    logic [31:0] fails;
+    longint started;
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(64'd1, 1, captured);
+    started = cycle;
+    tap_data(64'd0, 1, captured);
+    tap_instruction(IR_BIST_STATUS);
+    wait_bist_done(started, 12, fails);
+    if (fails !== expected_fails) fail($sformatf("BIST fail flags %h after a new run, expected %h", fails, expected_fails));
+  endtask
+
+  // Done read as 0 is correct, and done read as 1 must come with the flags of the run that set it.
+  task automatic judge_status_capture(logic [63:0] captured, logic [31:0] expected_fails, string when);
+    logic done;
+    logic [31:0] fails;
+    done = captured[1];
+    fails = captured[33:2];
+    if (done !== 1'b0 && (done !== 1'b1 || fails !== expected_fails)) begin
+      fail($sformatf("BIST_STATUS captured %s reads done %b with fail flags %h, expected done 0 or flags %h",
+                     when, done, fails, expected_fails));
+    end
+  endtask
+
   task automatic test_jtag();
     logic [63:0] captured;
     logic [3:0] ir_captured;
@@ -1448,7 +1474,7 @@ module bht_tb;
     logic [31:0] expected_fails;
     logic [31:0] expected_status;
     longint started;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 30000;
     expected_fails = $test$plusargs("sram_retention_fault") ? '1 : '0;
     expected_status = (expected_fails != '0) ? 32'h600 : 32'h200;
     start_cluster();
@@ -1518,6 +1544,41 @@ module bht_tb;
     jtag.shift_dr_paused(64'd0, 0, 0, captured);
     wait_cycles(20);
     expect_register(REG_STATUS, expected_status, 32'h700, "STATUS after BIST_CTRL was updated without a shift");
+
+    // BIST_STATUS captured right after a core reset. The reset clears done and the flags at
+    // one clk edge, and done reaches the TAP two TCK edges later. TCK first rests low in
+    // Capture-DR while rst_n falls and runs again 6 cycles after the fall. Then, after a new
+    // run each time, TCK runs freely and the capture comes in the first and then the second
+    // TCK cycle after the reset acts.
+    tap_instruction(IR_BIST_STATUS);
+    bist_status(running, done, fails);
+    if (running !== 1'b0 || done !== 1'b1 || fails !== expected_fails) begin
+      fail($sformatf("BIST_STATUS before rst_n reads running %b, done %b, fail flags %h", running, done, fails));
+    end
+    jtag.enter_capture_dr();
+    fork
+      core_reset(10);
+      begin
+        @(negedge rst_n);
+        repeat (6) @(negedge clk);
+        jtag.shift_dr_from_capture(64'd0, 34, captured);
+      end
+    join
+    judge_status_capture(captured, expected_fails, "with TCK stopped in Capture-DR through rst_n");
+    for (int tck_cycles = 1; tck_cycles <= 2; tck_cycles++) begin
+      run_bist_to_done(expected_fails);
+      fork
+        jtag.shift_dr(64'd0, 34, captured);
+        begin
+          // the scan captures on its third rising edge
+          repeat (3 - tck_cycles) @(posedge jtag_tck);
+          core_reset(10);
+        end
+      join
+      judge_status_capture(captured, expected_fails, $sformatf("in TCK cycle %0d after the core reset acted", tck_cycles));
+    end
+    bist_status(running, done, fails);
+    if (done !== 1'b0 || fails !== 32'd0) fail($sformatf("BIST_STATUS after rst_n reads done %b, fail flags %h", done, fails));
     finish_test();
   endtask
 

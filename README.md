@@ -145,6 +145,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | `scripts/bench.sh` | the self-checking bench in Verilator, all twelve runs |
 | `scripts/throughput_entries.sh` | the workload at 24 and 48 tracker entries |
 | `scripts/four_state_sim.sh` | four-state simulation in Icarus: no control output unknown after reset |
+| `make power-up-sim` | two-state simulation of the top from a forced and 1,000 random power-up states: the AXI4-Lite slave is reset with both resets released together (`make power-up-sim-bad` checks that it catches a divider that stops in reset) |
 
 The own checks' deliberately wrong inputs are in `tests/cases/`. A target named after a
 check with `-bad` added (for example `make flat-timing-bad`) passes only when that check
