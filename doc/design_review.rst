@@ -23,7 +23,12 @@ missing. The statuses rest on these runs:
   hash, which only renames the filter buckets, an SRAM enable stuck at 1 in a retry
   queue (at both levels), which reads the SRAM on idle cycles, and a stuck DRAIN match
   in the BIST controller's timer, which shortens the drain but still raises the fail
-  flags before done. None of the three was proved equivalent by the check.
+  flags before done. None of the three was proved equivalent by the check. Since the
+  divider runs through reset, the top's check (commit ``e4adb98``) catches 28 of 30: its
+  draw also holds the divider's restart condition with ``divider_reset`` stuck at 0,
+  which stops the divider in reset as before. From any start state that a bench run
+  can set through the ports it behaves as the design does, so the bench cannot catch it,
+  and ``make power-up-sim``, whose bad case is that divider, does.
 - Both Murphi models passed every property with claims on commit ``791a689``.
 - The four-state simulation and the workload at 24 and 48 entries ran on the RTL.
 - The slice passed its whole sign-off run, the crossings check included. The top has
