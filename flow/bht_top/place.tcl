@@ -331,7 +331,12 @@ foreach iterm [$scan_enable_net getITerms] {
         $iterm disconnect
     }
 }
-global_placement -density 0.6
+# The density penalty grows by at most 3% an iteration, against 5% by default.
+# The free logic's region diverges either way and the placer falls back to a
+# snapshot, but at the default that came from iteration 289 and left 393 of
+# global-route overflow in the spine's hot spot, and at 1.03 from iteration
+# 494, which left 34 (run bht_top_20_route).
+global_placement -density 0.6 -max_phi_coef 1.03
 foreach iterm $scan_enable_loads {
     $iterm connect $scan_enable_net
 }
