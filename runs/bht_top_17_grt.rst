@@ -202,3 +202,13 @@ Not run
 No sign-off run, flat timing, clock insertion, scan or BIST simulation read this route,
 since it has no final database. The flow's own build folder still holds the placement of
 run ``bht_top_16_place``; the stages of this run were made in scratch folders.
+
+Hold figures
+------------
+
+The hold figures of the global-route and ECO stages in this record leave out the
+captures on ``axi_clk`` (the AXI4-Lite slave, ``CTRL``, ``SCRATCH`` and
+``axi_clk_phase``), which those stages' two-corner sessions exclude from hold because
+the generated clock's latency mixes the corners there. They were timed and repaired only
+by the clock stage's session at FF alone. Both stages now end with a session at FF alone
+that times and repairs every endpoint (run ``bht_top_20_route``).

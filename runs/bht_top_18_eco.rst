@@ -80,3 +80,13 @@ routers needed more than the machine's 47 GB. No ECO database, final database, n
 SPEF or GDS came of this run, and no sign-off run or own check read one. Two detailed
 routes of the top do not fit in this machine's memory at once; the top's router runs one
 at a time.
+
+Hold figures
+------------
+
+The hold figures of the global-route and ECO stages in this record leave out the
+captures on ``axi_clk`` (the AXI4-Lite slave, ``CTRL``, ``SCRATCH`` and
+``axi_clk_phase``), which those stages' two-corner sessions exclude from hold because
+the generated clock's latency mixes the corners there. They were timed and repaired only
+by the clock stage's session at FF alone. Both stages now end with a session at FF alone
+that times and repairs every endpoint (run ``bht_top_20_route``).

@@ -174,3 +174,13 @@ not remove DRT-1231 either. The stage now lists the failing pin's cell, stops wi
 nets round every listed cell, at most ten times; that form has not run yet. This run
 was stopped in its fourth iteration to free the machine for the last CI run; no ECO
 database came of it.
+
+Hold figures
+------------
+
+The hold figures of the global-route and ECO stages in this record leave out the
+captures on ``axi_clk`` (the AXI4-Lite slave, ``CTRL``, ``SCRATCH`` and
+``axi_clk_phase``), which those stages' two-corner sessions exclude from hold because
+the generated clock's latency mixes the corners there. They were timed and repaired only
+by the clock stage's session at FF alone. Both stages now end with a session at FF alone
+that times and repairs every endpoint (run ``bht_top_20_route``).

@@ -1,0 +1,82 @@
+bht_top, new RTL of the divider and the TAP, and a placement that falls back later
+=================================================================================
+
+Run ``bht_top_20_route``. The top of commit ``45c15ef`` (the divider that runs through
+reset and the TAP's held copy of the BIST fail flags) built by ``make top-route`` from
+an empty build folder on a new machine, on the slice of run ``bht_slice_17_signoff``,
+four threads for placement, clock and global route and eight for the detailed route.
+Beside the flow's placement, a trial in a worktree placed the same floorplan with one
+change to ``flow/bht_top/place.tcl`` (``global_placement -max_phi_coef 1.03``) and took
+it through the clock stage and the first round of the global-route stage's repair. The
+trial was better at every step, so the flow's route was stopped ten minutes in, the
+change was committed (``917a3f8``), and the trial's placement and clock stage, the
+flow's at that commit, went on through the flow's global-route and route stages.
+
+Synthesis gave 44,336 cells (44,286 with the first form of the divider's mend).
+
+Placement
+---------
+
+The top's global placement diverges on the free logic's region (``GPL-0323``) and falls
+back to the snapshot with the least wirelength. The density penalty's growth decides
+where that snapshot lies:
+
+============================================ ================ ================
+figure                                       default (1.05)   1.03
+============================================ ================ ================
+divergence, fallback snapshot                iter 289, 0.245  iter 494, 0.248
+placement, setup WNS at SS                   -4.4 ps          -3.4 ps
+after the tree, setup WNS at SS              -34.6 ps         -3.3 ps
+after the tree, hold WNS at FF (FF session)  +1.9 ps          +1.8 ps
+first full global route, overflow            593              317
+its report, x 360-440, y 80-120 um           393              34
+repair round 1, setup WNS at SS              -83.2 ps         -34.4 ps
+global-route stage's end, setup WNS at SS    -61.6 ps         see below
+============================================ ================ ================
+
+The congestion report's overflow in the spine's hot spot, where column 2's channel meets
+the spine, was 869 in run ``bht_top_19_grt`` and 371 in run ``bht_top_17_grt``. A third
+placement at 1.01 did not converge in 5,000 iterations (overflow 0.51 in the free logic's
+region, so that region cannot be spread to the target at any penalty) and was stopped;
+one that kept going after the divergence (``-disable_revert_if_diverge``) stopped with
+``GPL-0307``, the placer's advice being a smaller ``max_phi_coef``. With the default, the
+worst path after the global-route repair ran from ``lane_valid[1]_reg`` through 17
+levels of the ingress's slot choice into port 1's ``chosen_slot[7]_reg`` (-236.7 ps
+before the repair, a data path of 1,176 ps).
+
+``runs/bht_top_20_grt_overflow.png`` maps the first full global route's overflow in 2 um
+tiles (yellow one track short, red twelve or more), the default's placement above and
+this run's below: the stretch where column 2's channel meets the spine is nearly clear,
+and what is left lies at the spine's west end, where the ingress meets its pins.
+
+Global route
+------------
+
+The stage now ends with a session at FF alone (``CORNER=FF``), which times the stage's
+database on its global-route guides with every endpoint, the captures on ``axi_clk``
+among them, and repairs hold there. The two-corner session before it leaves those
+captures out of hold, since it mixes the generated clock's latency between the corners::
+
+    setup WNS -7.2 ps at SS
+    setup TNS -20.2 ps at SS
+    hold WNS 2.0 ps at FF, captures on axi_clk left out (two corners)
+    hold WNS 1.4 ps at FF alone, every endpoint, before its repair
+    hold WNS 2.1 ps at FF alone, every endpoint
+
+The FF session found three endpoints within the 2 ps hold margin and inserted three
+buffers (one minute). The stage ends 7.2 ps short of setup, above the floor of -30 ps
+for a detailed route, on the ingress's slot choice (``u_ingress.g_port[1].arrival_data``
+to ``chosen_slot``, 17 levels). The top has 51,581 cells at the stage's end, 5.3% of
+them SLVT.
+
+============================================ ================ ================
+figure                                       run 19           this run
+============================================ ================ ================
+first full route, overflow                   1,051            317
+its report, x 360-440, y 80-120 um           869              27
+repair round 1, setup WNS at SS              -33.5 ps         -34.4 ps
+stage's end, setup WNS at SS                 -4.1 ps          -7.2 ps
+stage's end, setup TNS at SS                 -15.5 ps         -20.2 ps
+stage's end, hold at FF, two corners         +2.0 ps          +2.0 ps
+stage's end, hold at FF alone, every endpoint not timed       +2.1 ps
+============================================ ================ ================
