@@ -105,9 +105,9 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | control outputs after reset (Icarus) | none unknown | 14 of 14 known | `four_state_sim.sh`, `5153bc8`; again at `45c15ef` |
 | AXI4-Lite slave after a power-up with both resets released together | reset, valids and readies 0 | reset in the forced state and in 1,000 random power-up states (16 of 1,001 left unreset before the divider change) | `make power-up-sim`, `45c15ef` |
 | slice size | about 22,000 placed cells | 23,519 synthesized, 25,932 routed; outline 126.36 x 84.24 um | `bht_slice_16_signoff`, `fb031ab` |
-| top's own size | about 15,000 cells | 44,272 synthesized, 47,034 placed, 51,953 at global route (on the slice of run `bht_slice_16_signoff`) | `bht_top_16_place`, `4fd8351` |
+| top's own size | about 15,000 cells | 44,336 synthesized, 47,007 placed, 51,581 at global route (on the slice of run `bht_slice_17_signoff`) | `bht_top_20_route`, `917a3f8` |
 | core clock, slice, routed | 1.111 ns at every corner | setup +12.8 ps, hold +6.1 ps, every mode | `bht_slice_16_signoff`, `fb031ab` |
-| core clock, top, placed | -56 ps (5%) at placement | -5.6 ps setup at placement; after the tree -4.6 ps setup, +1.0 ps hold at FF | `bht_top_16_place`, `4fd8351` |
+| core clock, top, placed | -56 ps (5%) at placement | -3.4 ps setup at placement; after the tree -3.3 ps setup, +1.8 ps hold at FF alone on every endpoint | `bht_top_20_route`, `917a3f8` |
 | clock slew at the slice's registers | at most 60 ps at TT | 52.784 ps (60.608 ps on 3 pins with clones of 10 registers, run `bht_slice_15_signoff`) | `bht_slice_16_signoff`, `fb031ab` |
 | clock slew at the top's registers | at most 60 ps at TT | after the tree, on placement parasitics, no register clock pin over 60 ps (69 before the far sinks got leaf buffers); routed, 180.8 ps on 92 pins in run `bht_top_13_route`, before that change | `bht_top_14_place`, `543d401`; `bht_top_13_route` |
 | clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | flat through both levels on the dirty second route, extracted: `clk` 676.0 ps at SS (541.0 ps at TT, 464.3 ps at FF), skew 140.3 ps at SS, 111.9 ps at TT, 95.9 ps at FF; `axi_clk` 642.8 ps at SS; slice tree 190 ps mean at SS | `make clock-insertion` on `bht_top_13_route`, `6e520fc`; `bht_slice_10_signoff` |
@@ -120,7 +120,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | scan wiring | at most 4% of routed signal wiring | slice 9.04% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.86% on its dirty second route | `make check-slice-final` on `bht_slice_16_signoff`; `make scan-wiring-top` on `bht_top_13_route` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the netlist of the top's dirty second route | `make bist-final` on `bht_top_13_route` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, on a new machine from an empty build, with the bench's new jtag captures (run `bht_slice_17_signoff`, commit `45c15ef`; 27 checks in run `bht_slice_16_signoff`, where the lock check did not apply in the clone that the run read); top SIGNOFF FAIL on its dirty second route: 19 checks pass (every check but `drc` run; routing, lvs, slack, clocks, electrical and structure among the misses, each in `signoff/pending`); on the first route the kit's DRC deck read 62,689 markers in 236 of 1,176 windows | `bht_slice_16_signoff`, `fb031ab`; `bht_top_13_route`; `bht_top_12_signoff`, `885a8ab` (drc) |
-| top global route | no overflow | 1,051 after the stage's first route (655 in run `bht_top_17_grt`), most of it in the spine where column 2's channel meets it; its repair runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -4.1 ps at SS (TNS -15.5 ps), hold +2.0 ps at FF, above the floor of -30 ps for a detailed route (-53.7 ps in run `bht_top_17_grt`, before the centre's fence let the ingress's credit counts go) | `bht_top_19_grt`, `8e36bd3` (scratch folder; the flow of that commit) |
+| top global route | no overflow | 317 after the stage's first route (1,051 in run `bht_top_19_grt`), 27 of it in the spine where column 2's channel meets it (869 there in run 19); its repair runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -7.2 ps at SS (TNS -20.2 ps), above the floor of -30 ps for a detailed route; hold +2.1 ps at FF alone on every endpoint (+2.0 ps in the two-corner session, which leaves the captures on `axi_clk` out, as run 19's +2.0 ps did) | `bht_top_20_route`, `917a3f8` |
 | top detailed route | no violation | 16,545 router violations after four iterations, 13,841 of them in the spine at x = 360 to 460 um (10,384 and 7,921 in run `bht_top_17_grt`, before the fence change; 19,300 in run `bht_top_13_route`); with every scan-enable net rerouted, the ECO stage's route ran two iterations on the route of run `bht_top_17_grt` without DRT-1231 (53,084 and 21,493 violations) before the machine's memory ran out beside a second route; on the route of run `bht_top_19_grt` it stopped once more (DRT-1231 on a `D` pin), and its restart in the same session kept the failed attempt's state (87,238 violations after three iterations), so the stage now starts again in a fresh session (not yet run) | `bht_top_19_grt`, `8e36bd3`; `bht_top_18_eco`, `40a57fc`; `bht_top_13_route` |
 | core clock, top, routed | 1.111 ns at every corner | on the detailed routes, extracted, before the ECO stage's repair: setup -147.8 ps at SS and hold -11.4 ps at FF (run `bht_top_19_grt`; -30.3 ps after the repair on the incremental global route), -141.1 ps and -10.6 ps (run `bht_top_17_grt`). On the dirty second route, extracted, by the sign-off slack check: setup -138.5 ps at SS (432 endpoints, TNS -22.07 ns); hold -13.4 ps at SS, -13.7 ps at TT, -17.9 ps at FF. Flat through both levels with every slice's SPEF: setup -207.6 ps at SS (into slice 0) and +96.0 ps at FF, hold -11.4 ps at SS and -15.9 ps at FF, shift hold -7.9 ps at SS and -14.8 ps at FF | `bht_top_19_grt`, `bht_top_18_eco` (ECO stage's opening timing); `bht_top_13_route`, scratch final without the ECO stage; `make flat-timing` |
 
