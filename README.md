@@ -73,7 +73,11 @@ through the ingress's credit loop, whose counts a pattern of the centre's fence 
 um from the slot choice; with the centre's counters named one by one, the global-route
 stage ends at -4.1 ps (run `bht_top_19_grt`), but the loop now gathers in the crowded
 stretch of the spine, and its detailed route left 16,545 router violations, 13,841 of
-them there (`runs/bht_top_19_route.png`). The first run found two faults of the flow, both fixed in
+them there (`runs/bht_top_19_route.png`). The top's global placement diverges and falls
+back to an earlier snapshot; with the density penalty growing more slowly
+(`max_phi_coef` 1.03) it falls back to a later one, and the hot spot's global-route
+overflow went from 869 to 27, with the global-route stage at -7.2 ps (run
+`bht_top_20_route`, `runs/bht_top_20_grt_overflow.png`). The first run found two faults of the flow, both fixed in
 the flow since (the second takes effect at the next placement): the final netlist wrote three constant outputs as aliases of `scan_out[0]`,
 and timing repair had merged a branch of the scan enable's tree into one of 140 loads
 (3.2 ns of slew). So the top has no clean route, no clean GDS and no passing sign-off
@@ -84,7 +88,15 @@ The RTL is frozen at the content of commit `08182fa`, declared at commit `64f55b
 coverage had joined CI (see the plan, section "RTL freeze"). An RTL change now needs a reason from a report, a
 review row or a failing test, named in its commit message. Commit `7acca15` changed the slice for
 review rows C1, C3, E1 and E2: its counts of waiting status events hold 65,535 instead of
-7, and an unreachable claim release is gone.
+7, and an unreachable claim release is gone. Commits `00470aa` and `7b7ed3e` changed the
+top for two failing cases: the divider that makes `axi_clk` now runs through every reset,
+so that the AXI4-Lite slave is reset after any power-up (it stopped in reset, and a
+divider that powered up stopped gave the slave no edge while both resets were held), and
+the TAP captures a copy of the BIST fail flags that holds while its synchronized done
+reads 1 (the flags cleared with a core reset two `jtag_tck` edges before done did). The
+tests that catch both are `make power-up-sim` and the bench's jtag run. The global-route
+and ECO stages now end with a hold repair at FF alone on every endpoint, the captures on
+`axi_clk` among them, which their two-corner sessions leave out.
 
 ## Targets and results
 
