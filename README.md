@@ -128,7 +128,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place`; the same floorplan since |
 | static IR drop, slice | 0.4% at the analysed load | 0.29% (VDD) and 0.30% (VSS) | `bht_slice_16_signoff`, `fb031ab` |
 | static IR drop, top | 2.0% at the analysed load | 1.45% (VDD) and 1.33% (VSS) on the dirty first route; own check at 1.25 times the heavier load 1.89% and 1.87% against 2.5% | `bht_top_12_signoff`, `885a8ab` (ir check); `make ir-scaled` with its power, `f3b75d9` |
-| scan chains | eight per level, within 1% | slice 602 to 603 flops, top 6,441 to 6,442 flops (with the slice of run `bht_slice_10_signoff`), all shift | `scripts/scan_shift_sim.py` on `bht_slice_16_signoff`; `make scan-shift-top` on the netlist of the top's dirty second route (`bht_top_13_route`) with it |
+| scan chains | eight per level, within 1% | slice 602 to 603 flops, all shift (runs `bht_slice_16_signoff` and `bht_slice_17_signoff`); top 6,468 to 6,469 flops with the slice's chains (`make chain-balance` on the placement of `bht_top_20_route`); the top's chains shifted at 6,441 to 6,442 flops on the netlist of its dirty second route with the slice of run `bht_slice_10_signoff` | `scripts/scan_shift_sim.py`; `make chain-balance`, `917a3f8`; `make scan-shift-top` on `bht_top_13_route` |
 | scan wiring | at most 4% of routed signal wiring | slice 9.04% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.86% on its dirty second route | `make check-slice-final` on `bht_slice_16_signoff`; `make scan-wiring-top` on `bht_top_13_route` |
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the netlist of the top's dirty second route | `make bist-final` on `bht_top_13_route` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, on a new machine from an empty build, with the bench's new jtag captures (run `bht_slice_17_signoff`, commit `45c15ef`; 27 checks in run `bht_slice_16_signoff`, where the lock check did not apply in the clone that the run read); top SIGNOFF FAIL on its dirty second route: 19 checks pass (every check but `drc` run; routing, lvs, slack, clocks, electrical and structure among the misses, each in `signoff/pending`); on the first route the kit's DRC deck read 62,689 markers in 236 of 1,176 windows | `bht_slice_16_signoff`, `fb031ab`; `bht_top_13_route`; `bht_top_12_signoff`, `885a8ab` (drc) |
