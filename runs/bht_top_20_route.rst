@@ -80,3 +80,65 @@ stage's end, setup TNS at SS                 -15.5 ps         -20.2 ps
 stage's end, hold at FF, two corners         +2.0 ps          +2.0 ps
 stage's end, hold at FF alone, every endpoint not timed       +2.1 ps
 ============================================ ================ ================
+
+Detailed route
+--------------
+
+``flow/bht_top/route.tcl`` on eight threads, 1 h 42 min, alone on the machine but for
+short sessions:
+
+=========== ================== ==================
+iteration   run bht_top_19     this run
+=========== ================== ==================
+0           67,619             51,756
+1           27,670             12,455
+2           27,396             11,750
+3           16,545             2,585
+=========== ================== ==================
+
+Of the 2,585 violations left (1,082 shorts, 681 end-of-line keep-outs and 357 metal
+spacings among them; 1,379 on M3 and 669 on M2), 986 lie in the spine's old hot spot
+(x = 360 to 440 um, y = 80 to 120 um; 13,841 between x = 360 and 460 um in run 19) and
+322 at the spine's west end (x = 0 to 40 um). The routed top is in
+``runs/bht_top_20_route.png``.
+
+Extracted (the stage's SPEF) and timed with one corner a session, the route reads::
+
+    ROUTED setup WNS -92.9 ps at SS alone        (TNS -9,665 ps)
+    ROUTED hold WNS -9.5 ps at SS alone
+    ROUTED hold WNS -12.3 ps at FF alone, every endpoint   (TNS -374 ps)
+
+The worst setup path runs from ``lane_valid[1]_reg`` to the enable of port 1's slot 3
+clock gate, with four wire buffers that cost 480 ps round the spine. The worst hold paths
+at FF are the mesh request ports into the ingress's ``arrival_data`` registers (-12.3
+ps), and one capture on ``axi_clk`` misses as well: ``axi_bvalid_reg`` to
+``axi_awready_reg``, -0.2 ps, which the two-corner sessions would have left to no stage.
+
+ECO stage
+---------
+
+``make top-route`` went on into the ECO stage, whose opening line now reads hold on
+every endpoint before the exception is set::
+
+    [INFO FLW-0901] routed: setup WNS -92.9 ps at SS, hold WNS -270.2 ps at FF on every
+    endpoint (-11.5 ps without the captures on axi_clk), 1371 slew and 0 capacitance
+    violations
+
+The -270.2 ps is the two-corner session's reading of the captures on ``axi_clk`` with
+the slow corner's latency at the capture; at FF alone they read -0.2 ps (above). The
+repair changed 2,034 nets and the stage rerouted them with the 399 scan-enable nets. The
+stage was stopped in its router's first iteration so that the machine was free at the
+end of the session, so no ECO database, final database or GDS came of this run, and no
+sign-off run of the top read it.
+
+The stage's FF session (``CORNER=FF``) has not run on a routed top. On a stand-in, the
+global-route database with its estimated parasitics written as a SPEF, it loaded, read
+hold on every endpoint (+1.7 ps) and ended without a repair, as it should; its repair
+branch is the main session's, which ran in runs 18 and 19.
+
+What was not run
+----------------
+
+The ECO stage's end, the final stage, the GDS, flat timing, clock insertion, scan shift,
+BIST on the final netlists and the top's sign-off run. The slice's sign-off run is
+``bht_slice_17_signoff``.

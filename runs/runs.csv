@@ -73,3 +73,4 @@ bht_top_18_eco,5357536+changes,bht_top,5_2_eco,-141.1,,-10.6,,,,,scratch: the sa
 bht_top_19_grt,8e36bd3,bht_top,5_route,-147.8,,-11.4,,16545,,84.8,"scratch: flow's route stage on the global-route stage of this run (eight threads, 1 h 47 min): 67619, 27670, 27396, 16545 violations, 13841 of them in the spine at x 360 to 460 um; extracted setup at SS and hold at FF as the ECO stage opens, worst path port 1 chosen_slot to column 3's req_data"
 bht_top_19_grt,40a57fc,bht_top,5_2_eco,-147.8,,-11.4,,87238,,,"scratch: ECO stage on this run's route; repair to -30.3 ps; DRT-1231 on a D pin at 80% of iteration 0, restart in the same session kept the failed attempt's markers: 126561, 90396, 87238 after iterations 0 to 2; stopped in iteration 3, no ECO database"
 bht_slice_17_signoff,45c15ef,bht_slice,6_final,12.8,,6.1,,0,3891,,"new machine, empty build: the build of run 16 repeated to the figure; SIGNOFF PASS, 28 checks (lock applies in the checkout); bench with the jtag run's captures across a core reset"
+bht_top_20_route,917a3f8,bht_top,5_route,-92.9,-9665.0,-12.3,,2585,,84.8,"new RTL (divider through reset, TAP fail-flag copy); placement at max_phi_coef 1.03; global-route stage -7.2 ps, +2.1 ps hold at FF alone on every endpoint, hot-spot overflow 27; route 8 threads 1 h 42 min: 51756, 12455, 11750, 2585 violations; extracted, one corner a session: setup SS, hold FF every endpoint; ECO stage stopped in its first router iteration"

@@ -133,8 +133,8 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the netlist of the top's dirty second route | `make bist-final` on `bht_top_13_route` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, on a new machine from an empty build, with the bench's new jtag captures (run `bht_slice_17_signoff`, commit `45c15ef`; 27 checks in run `bht_slice_16_signoff`, where the lock check did not apply in the clone that the run read); top SIGNOFF FAIL on its dirty second route: 19 checks pass (every check but `drc` run; routing, lvs, slack, clocks, electrical and structure among the misses, each in `signoff/pending`); on the first route the kit's DRC deck read 62,689 markers in 236 of 1,176 windows | `bht_slice_16_signoff`, `fb031ab`; `bht_top_13_route`; `bht_top_12_signoff`, `885a8ab` (drc) |
 | top global route | no overflow | 317 after the stage's first route (1,051 in run `bht_top_19_grt`), 27 of it in the spine where column 2's channel meets it (869 there in run 19); its repair runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -7.2 ps at SS (TNS -20.2 ps), above the floor of -30 ps for a detailed route; hold +2.1 ps at FF alone on every endpoint (+2.0 ps in the two-corner session, which leaves the captures on `axi_clk` out, as run 19's +2.0 ps did) | `bht_top_20_route`, `917a3f8` |
-| top detailed route | no violation | 16,545 router violations after four iterations, 13,841 of them in the spine at x = 360 to 460 um (10,384 and 7,921 in run `bht_top_17_grt`, before the fence change; 19,300 in run `bht_top_13_route`); with every scan-enable net rerouted, the ECO stage's route ran two iterations on the route of run `bht_top_17_grt` without DRT-1231 (53,084 and 21,493 violations) before the machine's memory ran out beside a second route; on the route of run `bht_top_19_grt` it stopped once more (DRT-1231 on a `D` pin), and its restart in the same session kept the failed attempt's state (87,238 violations after three iterations), so the stage now starts again in a fresh session (not yet run) | `bht_top_19_grt`, `8e36bd3`; `bht_top_18_eco`, `40a57fc`; `bht_top_13_route` |
-| core clock, top, routed | 1.111 ns at every corner | on the detailed routes, extracted, before the ECO stage's repair: setup -147.8 ps at SS and hold -11.4 ps at FF (run `bht_top_19_grt`; -30.3 ps after the repair on the incremental global route), -141.1 ps and -10.6 ps (run `bht_top_17_grt`). On the dirty second route, extracted, by the sign-off slack check: setup -138.5 ps at SS (432 endpoints, TNS -22.07 ns); hold -13.4 ps at SS, -13.7 ps at TT, -17.9 ps at FF. Flat through both levels with every slice's SPEF: setup -207.6 ps at SS (into slice 0) and +96.0 ps at FF, hold -11.4 ps at SS and -15.9 ps at FF, shift hold -7.9 ps at SS and -14.8 ps at FF | `bht_top_19_grt`, `bht_top_18_eco` (ECO stage's opening timing); `bht_top_13_route`, scratch final without the ECO stage; `make flat-timing` |
+| top detailed route | no violation | 2,585 router violations after four iterations (51,756, 12,455, 11,750, 2,585), 986 of them in the spine at x = 360 to 440 um and 322 at its west end (16,545 in run `bht_top_19_grt`, 13,841 of them in the spine); the ECO stage, now with a hold session at FF alone after it, has not yet run to its end on a route | `bht_top_20_route`, `917a3f8` |
+| core clock, top, routed | 1.111 ns at every corner | on the detailed route, extracted, one corner a session, before the ECO stage: setup -92.9 ps at SS (TNS -9,665 ps; `lane_valid[1]` to a slot clock gate's enable, 480 ps of wire buffers), hold -9.5 ps at SS and -12.3 ps at FF on every endpoint (mesh request ports into the ingress; one capture on `axi_clk` at -0.2 ps). Run `bht_top_19_grt`: -147.8 ps and -11.4 ps (its hold without the captures on `axi_clk`). On the dirty second route, by the sign-off slack check: setup -138.5 ps at SS, hold -17.9 ps at FF (run `bht_top_13_route`) | `bht_top_20_route`, `917a3f8`; `bht_top_19_grt`; `bht_top_13_route` |
 
 ## Building
 
