@@ -76,8 +76,10 @@ stretch of the spine, and its detailed route left 16,545 router violations, 13,8
 them there (`runs/bht_top_19_route.png`). The top's global placement diverges and falls
 back to an earlier snapshot; with the density penalty growing more slowly
 (`max_phi_coef` 1.03) it falls back to a later one, and the hot spot's global-route
-overflow went from 869 to 27, with the global-route stage at -7.2 ps (run
-`bht_top_20_route`, `runs/bht_top_20_grt_overflow.png`). The first run found two faults of the flow, both fixed in
+overflow went from 869 to 27, with the global-route stage at -7.2 ps, and the detailed
+route left 2,585 router violations, against 16,545 (run `bht_top_20_route`,
+`runs/bht_top_20_grt_overflow.png`, `runs/bht_top_20_route.png`). Its ECO stage has not
+run to its end. The first run found two faults of the flow, both fixed in
 the flow since (the second takes effect at the next placement): the final netlist wrote three constant outputs as aliases of `scan_out[0]`,
 and timing repair had merged a branch of the scan enable's tree into one of 140 loads
 (3.2 ns of slew). So the top has no clean route, no clean GDS and no passing sign-off
