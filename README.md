@@ -111,7 +111,7 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | one slice under both ports (hotspot) | at least 990 decisions per 1,000 cycles | 1,000 | same |
 | latency without contention | at most 10 cycles | 8 | same |
 | throughput at 24 and 48 entries | at least 1,950 | 1,994 (8 retries) and 2,000 | `throughput_entries`, `dde71b9` |
-| bench on the RTL and netlists | every run passes | 12 of 12; gate-level on the synthesized and final slice netlists | `bht_slice_16_signoff`, `fb031ab` |
+| bench on the RTL and netlists | every run passes | 12 of 12, the jtag run with its captures across a core reset; gate-level on the synthesized and final slice netlists | `bht_slice_17_signoff`, `45c15ef`; the top's bench check in CI, `e4adb98` |
 | coverage | 90% of lines and branches | top 99.5% of lines (859 of 863) and 99.5% of branches (370 of 372), slice 98.6% and 98.2% | sign-off coverage check, `e4adb98` (top, in CI) and `bht_slice_17_signoff` |
 | mutants, `bht_top` | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; the new survivor stops the divider in reset, which no bench run can tell from the design at the ports and `make power-up-sim` catches (29 of 30 at `7acca15`) | sign-off mutant check in CI, `e4adb98` |
 | mutants, `bht_slice` | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `bht_slice_16_signoff`, `fb031ab` |
