@@ -127,8 +127,8 @@ every endpoint before the exception is set::
 The -270.2 ps is the two-corner session's reading of the captures on ``axi_clk`` with
 the slow corner's latency at the capture; at FF alone they read -0.2 ps (above). The
 repair changed 2,034 nets and the stage rerouted them with the 399 scan-enable nets. The
-stage was stopped in its router's first iteration so that the machine was free at the
-end of the session, so no ECO database, final database or GDS came of this run, and no
+stage, which takes about two and a half hours on the top, was stopped in its router's
+first iteration to free the machine, so no ECO database, final database or GDS came of this run, and no
 sign-off run of the top read it.
 
 The stage's FF session (``CORNER=FF``) has not run on a routed top. On a stand-in, the
