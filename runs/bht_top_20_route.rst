@@ -117,28 +117,59 @@ ps), and one capture on ``axi_clk`` misses as well: ``axi_bvalid_reg`` to
 ECO stage
 ---------
 
-``make top-route`` went on into the ECO stage, whose opening line now reads hold on
-every endpoint before the exception is set::
+``make top-route`` ran the ECO stage on this route with the flow of commit ``2859f16``
+(the flow files of ``917a3f8`` in content). Its opening line reads hold on every
+endpoint before the exception on ``axi_clk`` is set::
 
     [INFO FLW-0901] routed: setup WNS -92.9 ps at SS, hold WNS -270.2 ps at FF on every
     endpoint (-11.5 ps without the captures on axi_clk), 1371 slew and 0 capacitance
     violations
 
 The -270.2 ps is the two-corner session's reading of the captures on ``axi_clk`` with
-the slow corner's latency at the capture; at FF alone they read -0.2 ps (above). The
-repair changed 2,034 nets and the stage rerouted them with the 399 scan-enable nets. The
-stage, which takes about two and a half hours on the top, was stopped in its router's
-first iteration to free the machine, so no ECO database, final database or GDS came of this run, and no
-sign-off run of the top read it.
+the slow corner's latency at the capture; at FF alone they read -0.2 ps (above).
 
-The stage's FF session (``CORNER=FF``) has not run on a routed top. On a stand-in, the
-global-route database with its estimated parasitics written as a SPEF, it loaded, read
-hold on every endpoint (+1.7 ps) and ended without a repair, as it should; its repair
-branch is the main session's, which ran in runs 18 and 19.
+Main session (``CORNER=SS_FF``): 241 buffers on 194 nets for slew, setup repair from
+-92.9 ps to -22.9 ps by its own estimate, 213 hold buffers (-11.5 ps to +2.0 ps); 2,034
+changed nets and 399 scan-enable nets routed again. The resizer printed EST-0027 (no
+estimated parasitics, wire load models used) before each repair, so the nets that it
+changed were judged without their wires, and its setup figure is optimistic (see the
+final stage). Attempt 1 stopped with DRT-1231 on the D pin of
+``u_ingress.g_port[1].g_slot[13].request[52]_reg``; attempt 2 routed on: 30,681, 6,944,
+5,893, 2,687, 1,756 and 1,220 violations after iterations 0 to 5.
+
+FF session (``CORNER=FF``), its first run on a routed top: extracted, hold on every
+endpoint read -2.1 ps; it inserted 35 hold buffers and routed 70 nets again. Attempts 1
+to 4 stopped with DRT-1231 on scan-enable pins of registers next to the new buffers
+(two egress and ingress slot registers, ``axi_rdata[15]_reg``); attempt 5, with the nets
+round those four cells routed again, ended: 2,538, 1,433 and 1,373 violations after
+iterations 0 to 2. The stage took from 08:45 to 12:19 on eight threads. Its report file
+``5_2_eco.txt`` repeats the FF session's line once for each attempt.
+
+Final stage
+-----------
+
+``make top-final`` on that database: 52,083 cells before fill. The GDS rule first stopped
+on a duplicate macro ``bht_slice``: KLayout's DEF reader reads every LEF file in the DEF's
+folder, ``bht_slice_route.lef`` among them, and the rule named the slice's LEF as well.
+The rule now names only the kit's LEF files (this commit), and the GDS streamed.
+
+Routed timing of the final database, extracted, one mode and corner a session
+(``reports/6_final_MODE_CORNER.rpt``)::
+
+    func, capture, bist   SS: setup -218.4 ps (TNS -11,715 ps in func), hold +8.4 ps
+    func, capture, bist   FF: setup +142.1 ps, hold +1.9 ps
+    shift                 SS: hold -9.2 ps;  FF: hold -9.8 ps (TNS -545.7 ps)
+    clk insertion at the top's registers 393.6 ps, axi_clk 390.8 ps (func, SS)
+
+Setup is worse than before the stage (-92.9 ps): the worst paths run from
+``u_ingress.g_port[1].chosen_slot[15]_reg`` to ``req_data[551]_reg`` (-218.4 ps) and from
+``lane_valid[1]_reg`` to ``lane_target[13]_reg`` (-170.9 ps), nets that the repair
+changed on wire-load estimates and the router then laid round the crowded spine. The
+worst shift hold path starts at ``jtag_trst_n`` into ``u_tap.dr_shift[6]_reg``. These
+paths have not been read further.
 
 What was not run
 ----------------
 
-The ECO stage's end, the final stage, the GDS, flat timing, clock insertion, scan shift,
-BIST on the final netlists and the top's sign-off run. The slice's sign-off run is
-``bht_slice_17_signoff``.
+The top's sign-off run, flat timing, clock insertion, scan shift and BIST on these
+final netlists have not been run. The slice's sign-off run is ``bht_slice_17_signoff``.

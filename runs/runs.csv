@@ -74,3 +74,4 @@ bht_top_19_grt,8e36bd3,bht_top,5_route,-147.8,,-11.4,,16545,,84.8,"scratch: flow
 bht_top_19_grt,40a57fc,bht_top,5_2_eco,-147.8,,-11.4,,87238,,,"scratch: ECO stage on this run's route; repair to -30.3 ps; DRT-1231 on a D pin at 80% of iteration 0, restart in the same session kept the failed attempt's markers: 126561, 90396, 87238 after iterations 0 to 2; stopped in iteration 3, no ECO database"
 bht_slice_17_signoff,45c15ef,bht_slice,6_final,12.8,,6.1,,0,3891,,"new machine, empty build: the build of run 16 repeated to the figure; SIGNOFF PASS, 28 checks (lock applies in the checkout); bench with the jtag run's captures across a core reset"
 bht_top_20_route,917a3f8,bht_top,5_route,-92.9,-9665.0,-12.3,,2585,,84.8,"new RTL (divider through reset, TAP fail-flag copy); placement at max_phi_coef 1.03; global-route stage -7.2 ps, +2.1 ps hold at FF alone on every endpoint, hot-spot overflow 27; route 8 threads 1 h 42 min: 51756, 12455, 11750, 2585 violations; extracted, one corner a session: setup SS, hold FF every endpoint; ECO stage stopped in its first router iteration"
+bht_top_20_route,2859f16,bht_top,6_final,-218.4,-11715.2,1.9,,1373,,84.8,"ECO stage on this run's route (08:45 to 12:19, eight threads): main session repair on wire-load estimates of changed nets, 1220 violations after iteration 5; FF session, hold -2.1 ps, 35 buffers, DRT-1231 on scan-enable pins in attempts 1 to 4, 1373 violations; final extracted one mode and corner a session: setup SS, hold FF; shift hold -9.8 ps at FF; no sign-off run"

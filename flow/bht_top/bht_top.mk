@@ -167,11 +167,13 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(
 
 # As in the slice's rule, the technology file sits beside the DEF, and the
 # cells stay instances of the kit's GDS. Every slice instance takes the
-# slice's own GDS, whose SRAMs are empty cells.
-TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(SLICE_VIEWS)/bht_slice.lef
+# slice's own GDS, whose SRAMs are empty cells. KLayout's DEF reader also
+# reads every LEF file in the DEF's folder, so the slice's abstract comes
+# from bht_slice_route.lef there; naming the slice's LEF as well stops the
+# stream on a duplicate macro.
+TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-$(TOP)/6_final.lyt: $(KIT)/KLayout/asap7.lyt $(SLICE_VIEWS)/bht_slice.lef
+$(TOP)/6_final.lyt: $(KIT)/KLayout/asap7.lyt $(TOP)/bht_slice_route.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(TOP_LEFS) --reference-dir $(TOP)
 

@@ -78,8 +78,10 @@ back to an earlier snapshot; with the density penalty growing more slowly
 (`max_phi_coef` 1.03) it falls back to a later one, and the hot spot's global-route
 overflow went from 869 to 27, with the global-route stage at -7.2 ps, and the detailed
 route left 2,585 router violations, against 16,545 (run `bht_top_20_route`,
-`runs/bht_top_20_grt_overflow.png`, `runs/bht_top_20_route.png`). Its ECO stage has not
-run to its end. The first run found two faults of the flow, both fixed in
+`runs/bht_top_20_grt_overflow.png`, `runs/bht_top_20_route.png`). Its ECO stage, with the
+new hold session at FF alone, ran to its end with 1,373 router violations, and the final
+database and GDS were made from it, but its setup fell to -218.4 ps at SS, since the ECO
+repair judged the nets it changed on wire-load estimates; no sign-off run has read it. The first run found two faults of the flow, both fixed in
 the flow since (the second takes effect at the next placement): the final netlist wrote three constant outputs as aliases of `scan_out[0]`,
 and timing repair had merged a branch of the scan enable's tree into one of 140 loads
 (3.2 ns of slew). So the top has no clean route, no clean GDS and no passing sign-off
@@ -135,8 +137,8 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM, with the routed slice of `bht_slice_10_signoff` under the netlist of the top's dirty second route | `make bist-final` on `bht_top_13_route` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, on a new machine from an empty build, with the bench's new jtag captures (run `bht_slice_17_signoff`, commit `45c15ef`; 27 checks in run `bht_slice_16_signoff`, where the lock check did not apply in the clone that the run read); top SIGNOFF FAIL on its dirty second route: 19 checks pass (every check but `drc` run; routing, lvs, slack, clocks, electrical and structure among the misses, each in `signoff/pending`); on the first route the kit's DRC deck read 62,689 markers in 236 of 1,176 windows | `bht_slice_16_signoff`, `fb031ab`; `bht_top_13_route`; `bht_top_12_signoff`, `885a8ab` (drc) |
 | top global route | no overflow | 317 after the stage's first route (1,051 in run `bht_top_19_grt`), 27 of it in the spine where column 2's channel meets it (869 there in run 19); its repair runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -7.2 ps at SS (TNS -20.2 ps), above the floor of -30 ps for a detailed route; hold +2.1 ps at FF alone on every endpoint (+2.0 ps in the two-corner session, which leaves the captures on `axi_clk` out, as run 19's +2.0 ps did) | `bht_top_20_route`, `917a3f8` |
-| top detailed route | no violation | 2,585 router violations after four iterations (51,756, 12,455, 11,750, 2,585), 986 of them in the spine at x = 360 to 440 um and 322 at its west end (16,545 in run `bht_top_19_grt`, 13,841 of them in the spine); the ECO stage, now with a hold session at FF alone after it, has not yet run to its end on a route | `bht_top_20_route`, `917a3f8` |
-| core clock, top, routed | 1.111 ns at every corner | on the detailed route, extracted, one corner a session, before the ECO stage: setup -92.9 ps at SS (TNS -9,665 ps; `lane_valid[1]` to a slot clock gate's enable, 480 ps of wire buffers), hold -9.5 ps at SS and -12.3 ps at FF on every endpoint (mesh request ports into the ingress; one capture on `axi_clk` at -0.2 ps). Run `bht_top_19_grt`: -147.8 ps and -11.4 ps (its hold without the captures on `axi_clk`). On the dirty second route, by the sign-off slack check: setup -138.5 ps at SS, hold -17.9 ps at FF (run `bht_top_13_route`) | `bht_top_20_route`, `917a3f8`; `bht_top_19_grt`; `bht_top_13_route` |
+| top detailed route | no violation | 2,585 router violations after four iterations (51,756, 12,455, 11,750, 2,585), 986 of them in the spine at x = 360 to 440 um and 322 at its west end (16,545 in run `bht_top_19_grt`, 13,841 of them in the spine); after the ECO stage and its hold session at FF alone, 1,373 (1,220 after the main session's sixth iteration) | `bht_top_20_route`, `917a3f8` (route), `2859f16` (ECO stage) |
+| core clock, top, routed | 1.111 ns at every corner | final database after the ECO stage, extracted, one mode and corner a session: setup -218.4 ps at SS (TNS -11,715 ps; `chosen_slot[15]` to `req_data[551]`, nets the ECO repair changed on wire-load estimates), +142.1 ps at FF; hold +1.9 ps at FF and +8.4 ps at SS in func, capture and bist, -9.8 ps at FF in shift (`jtag_trst_n` into the TAP; no sign-off run read it). On the detailed route, extracted, one corner a session, before the ECO stage: setup -92.9 ps at SS (TNS -9,665 ps; `lane_valid[1]` to a slot clock gate's enable, 480 ps of wire buffers), hold -9.5 ps at SS and -12.3 ps at FF on every endpoint (mesh request ports into the ingress; one capture on `axi_clk` at -0.2 ps). Run `bht_top_19_grt`: -147.8 ps and -11.4 ps (its hold without the captures on `axi_clk`). On the dirty second route, by the sign-off slack check: setup -138.5 ps at SS, hold -17.9 ps at FF (run `bht_top_13_route`) | `bht_top_20_route`, `2859f16` (final), `917a3f8` (route); `bht_top_19_grt`; `bht_top_13_route` |
 
 ## Building
 
