@@ -165,8 +165,11 @@ Setup is worse than before the stage (-92.9 ps): the worst paths run from
 ``u_ingress.g_port[1].chosen_slot[15]_reg`` to ``req_data[551]_reg`` (-218.4 ps) and from
 ``lane_valid[1]_reg`` to ``lane_target[13]_reg`` (-170.9 ps), nets that the repair
 changed on wire-load estimates and the router then laid round the crowded spine. The
-worst shift hold path starts at ``jtag_trst_n`` into ``u_tap.dr_shift[6]_reg``. These
-paths have not been read further.
+worst shift hold path starts at ``jtag_trst_n`` into ``u_tap.dr_shift[6]_reg``. The worst
+setup paths at SS on the extracted final database are drawn in
+``runs/bht_top_20_final_paths.png`` (``make top-final``): several leave the spine and run
+in loops of 50 to 150 um over slices 0, 2 and 4 before they return to it. These paths
+have not been read further.
 
 What was not run
 ----------------
