@@ -1,0 +1,72 @@
+bht_top, sign-off of run bht_top_20_route's final database
+==========================================================
+
+Run ``bht_top_20_signoff``. ``signoff run signoff/bht_top.toml -j 6 --out
+build/signoff/top_21 --only function,logic,layout,lvs,timing,project`` on the final
+database, netlist, SPEF and GDS that ``make top-final`` made from run
+``bht_top_20_route``'s ECO stage (flow of commit ``2859f16``, GDS rule of ``33b8b93``),
+with the slice of run ``bht_slice_17_signoff``. Every check but ``drc`` ran; ``drc`` ran
+on its own afterwards (below). The run took 38 minutes on six cores.
+
+Verdict: ``SIGNOFF FAIL``, 22 checks passed; failed ``structure`` and ``record``; open
+(failing under a pending row) ``routing``, ``lvs``, ``slack``, ``clocks`` and
+``electrical``; not applicable ``frozen``, ``antenna``, ``rebuilt``, ``faults``.
+
+Passed
+------
+
+=================== =====================================================================
+check               figure
+=================== =====================================================================
+lock, design        locked limits unchanged; design.json true of the sources
+bench, gatesim      16 of 16 bench items; 24 of 24 on the synthesized and final netlists
+coverage            99.5% of lines (859 of 863), 99.5% of branches
+mutants             28 of 30 (93.3%), 19 of 20 in control logic (95%)
+size                41,228 logic cells, at most 45,000
+equiv, rtl          305 of 305 outputs and every register proved equal to the
+                    synthesized netlist; against the RTL 13,561 of 13,567 registers
+                    proved and 6 compared over 20,000 random cycles
+crossings           13 of 13 (rst_n and bist_fail_flags listed, not verified)
+placement, macros   legal; 7 of 7
+grid                7 of 7
+power               149 mW at TT on the workload (each slice at 16.03 mW), clock 8.6 mW
+ir                  1.35% on VDD (9.48 mV, in slice 2), 1.31% on VSS, at most 2%
+corners, sdc        20 of 20; 48 of 48
+constrained         40 of 40
+exceptions          3 of 3
+levels, goals       the slice's run bht_slice_17_signoff stands; 2 of 2 goals
+=================== =====================================================================
+
+Failed and open, with the cause
+-------------------------------
+
+- ``structure``: every item passed, and the pending row ``bht_top:structure`` matched
+  nothing, which the command fails. The row is removed.
+- ``record``: ``runs/signoff.csv`` holds the figures of run ``bht_top_13_route``
+  (setup -138.5 ps, 4,410 excepted endpoints); this run reads -218.4 ps and 4,418. The
+  file is written by a run with ``--record``, which is kept for a run of every check.
+- ``routing``: 1,298 rule violations by the command's count (409 shorts on M3, 180
+  end-of-line keep-outs on M2, 127 shorts on M2 among them) and 484 shorts; the router
+  left 1,373.
+- ``lvs``: 43 shorted nets in the GDS, among them ``mesh_req1_data[3]`` and
+  ``mesh_req0_data[6]`` with internal nets, and VDD with VSS.
+- ``slack``: setup -218.4 ps at SS in func, capture, bist and jtag
+  (``u_ingress.g_port[1].chosen_slot[15]_reg`` to ``req_data[551]_reg``; 199 of 29,272
+  endpoints, TNS -11.72 ns); +17.1 ps at TT and +142.1 ps at FF. Hold passes in every
+  mode: +1.9 ps at FF, +6.0 ps at TT, +8.4 ps at SS. The repair that changed these
+  paths judged its new nets by wire-load models (``runs/bht_top_20_route.rst``).
+- ``electrical``: slew over the limit on 1,408 pins at SS (805 at TT, 778 at FF) in
+  every mode, worst 4.56 ns at the clock gates' SE pins in the ingress against 320 ps.
+  The scan enable's tree drives them: the port's buffer, a BUFx2, drives 188 fF of wire
+  to the tree's 16 upper buffers (1.30 ns at its output, 2.11 ns at the far end). The
+  placement stage marks the tree don't-touch, and the functional mode's SDC, which the
+  flow's repairs read, holds ``scan_en``, ``test_mode`` and ``jtag_trst_n`` constant;
+  the resizer passes over such nets, so no stage repaired the tree's slew.
+- ``clocks``: ``clk`` port skew 68.9 ps at SS against 55.6 ps (15 of 479 port
+  registers; ``u_mem_stage_0_3.fill[2]_reg`` at 529.3 ps against a mean of 598.2 ps);
+  clock slew 64.4 ps at TT against 60 ps on 20 of 13,313 register clock pins
+  (``u_ingress.g_port[1].g_slot[9].request[42]_reg``).
+
+Figures: clk insertion at the top's registers 598.2 ps at SS, 467.2 ps at TT, 393.6 ps
+at FF; axi_clk 603.7 ps at SS; 52,085 placed cells, utilization 84.8% by the command's count;
+981,056 um of wire; 215,180 cells through both levels.
