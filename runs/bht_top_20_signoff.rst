@@ -70,3 +70,29 @@ Failed and open, with the cause
 Figures: clk insertion at the top's registers 598.2 ps at SS, 467.2 ps at TT, 393.6 ps
 at FF; axi_clk 603.7 ps at SS; 52,085 placed cells, utilization 84.8% by the command's count;
 981,056 um of wire; 215,180 cells through both levels.
+
+Own checks on the same final database
+-------------------------------------
+
+Run on copies of this final netlist, SPEF and database, with the slice of run
+``bht_slice_17_signoff`` (``make flat-timing``, ``clock-insertion``, ``scan-wiring-top``,
+``slvt-share-top``, ``ir-scaled``, ``scan-shift-top`` and ``bist-final``, each with the
+``FINAL_TOP_*`` variables pointing at the copies):
+
+- flat timing, both levels with every slice's SPEF: 34 of 40 items pass. Setup -219.2 ps
+  at SS in func, capture, bist and jtag (the path of the slack check above), +111.3 ps
+  at FF; hold +2.1 ps at SS and +1.9 ps at FF in func; in shift, hold -2.6 ps at SS
+  (``mesh_req0_data[38]`` into the ingress) and -1.4 ps at FF (``mem_dealloc0_data[1]``
+  into the deallocation ingress), which the sign-off slack check passes.
+- clock insertion: 15 of 18 pass. ``clk`` 655.3 ps at SS against 600 ps (516.6 ps at
+  TT, 442.5 ps at FF); skew 136.4 ps at SS and 107.2 ps at TT against 100 ps (97.4 ps at
+  FF), from ``u_mem_stage_0_3.fill[2]_reg`` to ``u_mem_stage_1_0.g_slot[1].request[57]_reg``;
+  ``axi_clk`` 480.4 ps at TT and ``jtag_tck`` pass.
+- scan shift: the eight top chains shift zeros, ones and random patterns intact, 6,469
+  flops each with the slice's chains, on the flow's final netlists.
+- BIST through the TAP: March C- passes in 3,687 cycles with clean SRAMs, and flags only
+  the faulty SRAM (fail flags 00400000).
+- scan wiring: 6.95% of the routed signal wire against 4% (68,199 of 981,056 um).
+- SLVT share: 2,947 of 52,085 cells, 5.7%, against 32%.
+- IR drop at 1.25 times the analysed load (this run's power per instance): 1.99% on VDD
+  and 2.03% on VSS against 2.5%.
