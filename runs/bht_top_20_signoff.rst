@@ -10,7 +10,9 @@ on its own afterwards (below). The run took 38 minutes on six cores.
 
 Verdict: ``SIGNOFF FAIL``, 22 checks passed; failed ``structure`` and ``record``; open
 (failing under a pending row) ``routing``, ``lvs``, ``slack``, ``clocks`` and
-``electrical``; not applicable ``frozen``, ``antenna``, ``rebuilt``, ``faults``.
+``electrical``; not applicable ``frozen``, ``antenna``, ``rebuilt``, ``faults``. The
+``drc`` check, run alone afterwards (``--only drc -j 4 --out build/signoff/top_20_drc``,
+52 minutes), is open as well.
 
 Passed
 ------
@@ -62,6 +64,12 @@ Failed and open, with the cause
   placement stage marks the tree don't-touch, and the functional mode's SDC, which the
   flow's repairs read, holds ``scan_en``, ``test_mode`` and ``jtag_trst_n`` constant;
   the resizer passes over such nets, so no stage repaired the tree's slew.
+- ``drc``: the kit's deck on 236 of the die's 1,176 windows found 73 markers in 12
+  judged rules (44 of M4.S.2, 6 of M5.S.2, 5 of V4.S.1-2-3, 4 of V3.S.2 among them), at
+  the router's remaining violations: in the spine at x = 392 to 416 um, at its west end
+  (x = 7 um, y = 108 um) and at (134.3, 6.8) um. One V6.S.1-2-3 remains, at one of
+  those spots; the 61,011 of the first route (run ``bht_top_12_signoff``), in the
+  grid's via arrays, are gone with the 78 nm cut pitch.
 - ``clocks``: ``clk`` port skew 68.9 ps at SS against 55.6 ps (15 of 479 port
   registers; ``u_mem_stage_0_3.fill[2]_reg`` at 529.3 ps against a mean of 598.2 ps);
   clock slew 64.4 ps at TT against 60 ps on 20 of 13,313 register clock pins
