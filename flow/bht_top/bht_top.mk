@@ -132,14 +132,16 @@ $(TOP)/stamps/extract: $(TOP)/5_route.odb $(TOP_SETUP) flow/bht_top/extract.tcl 
 $(TOP)/5_route.spef: $(TOP)/stamps/extract
 	$(call top_stage,extract,5_route_extract)
 
-$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SETUP) $(TOP_SDC) flow/bht_top/eco.tcl flow/bht_top/extract.tcl FORCE
+$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SETUP) $(TOP_SDC) flow/bht_top/eco.tcl flow/bht_top/eco_route.tcl flow/bht_top/extract.tcl FORCE
 	$(call stamp)
 
-# A pin without an access point stops the stage with FLW-0910 after listing
-# its cell, and the stage runs again in a fresh session, at most ten times
-# (flow/bht_top/eco.tcl, PINS WITHOUT ACCESS POINTS). The stage's database
-# is then extracted, and hold is repaired again in a session with the FF
-# corner alone, which may stop and run again in the same way.
+# Each session repairs in one process and routes in another (flow/bht_top/
+# eco.tcl, PHASES). A pin without an access point stops the route with
+# FLW-0910 after listing its cell, and the route phase runs again in a fresh
+# process, at most ten times (flow/bht_top/eco_route.tcl, PINS WITHOUT
+# ACCESS POINTS). The stage's database is then extracted, and hold is
+# repaired again in a session with the FF corner alone, which may stop and
+# run again in the same way.
 define eco_attempts
 	@rm -f $(TOP)/reports/$(2)_no_access.txt
 	@for attempt in 1 2 3 4 5 6 7 8 9 10; do \
@@ -153,10 +155,14 @@ endef
 
 $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	$(call eco_attempts,CORNER=SS_FF,5_2_eco)
+	CORNER=SS_FF ECO_PHASE=repair $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/5_2_eco_repair.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/5_2_eco_repair.log; exit 1; }
+	$(call eco_attempts,CORNER=SS_FF ECO_PHASE=route,5_2_eco)
 	STAGE=5_2_eco $(TOP_OPENROAD) flow/bht_top/extract.tcl > $(TOP)/logs/5_2_eco_extract.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/5_2_eco_extract.log; exit 1; }
-	$(call eco_attempts,CORNER=FF,5_2_eco_hold)
+	CORNER=FF ECO_PHASE=repair $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/5_2_eco_hold_repair.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/5_2_eco_hold_repair.log; exit 1; }
+	$(call eco_attempts,CORNER=FF ECO_PHASE=route,5_2_eco_hold)
 
 # FINAL DATABASE, NETLIST AND GDS
 $(TOP)/stamps/final: $(TOP)/5_2_eco.odb $(TOP_SETUP) flow/bht_top/final.tcl FORCE

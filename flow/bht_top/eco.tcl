@@ -22,11 +22,36 @@ if {$hold_session} {
     set stage_corners {SS FF}
     set attempt_name 5_2_eco
 }
+
+# PHASES
+# Each session runs in two phases, each a process of its own. With
+# ECO_PHASE=repair it repairs and legalizes, and saves the repaired database
+# (stage ${attempt_name}_repair) with the list of the nets that the repair
+# changed. With ECO_PHASE=route it reads that database, routes those nets
+# globally and in detail, and saves stage 5_2_eco. The repair estimates the
+# nets that it changes from placement (see PARASITICS OF CHANGED NETS), and
+# in this OpenROAD the global router's incremental mode refuses a session
+# with such estimates (EST-0104), so the router's incremental mode runs in
+# the route phase. A route that stops on a pin without an access point
+# starts again from the route phase alone.
+set phase [from_env ECO_PHASE repair]
+if {$phase ni {repair route}} {
+    utl::error FLW 914 "ECO_PHASE is $phase, not repair or route"
+}
+set changed_list $reports_dir/${attempt_name}_changed.txt
+set new_cells_list $reports_dir/${attempt_name}_new_cells.txt
+file mkdir $reports_dir
+
+if {$phase eq "route"} {
+    source flow/bht_top/eco_route.tcl
+    exit
+}
+
 load_top_stage $stage $stage_corners
 set_level_layers
 set_kit_dont_use 0
 set block [ord::get_db_block]
-file mkdir $reports_dir
+file delete -force $changed_list $new_cells_list
 
 # EXTRACTED PARASITICS
 # The routed top is judged as signoff judges it: extracted, and read for
@@ -48,12 +73,28 @@ read_constraints $flow_sdc
 # session that reading takes the captures on axi_clk at SS latency, so it
 # can call for a repair that the FF session would not.
 set hold_before [sta::worst_slack -min -corner FF]
-set report [open $reports_dir/5_2_eco.txt [expr {$hold_session ? "a" : "w"}]]
 if {$hold_session} {
+    # The main session's line stays; an earlier attempt's line of this
+    # session is replaced.
+    set kept {}
+    if {[file exists $reports_dir/5_2_eco.txt]} {
+        set stream [open $reports_dir/5_2_eco.txt]
+        foreach line [split [string trimright [read $stream] "\n"] "\n"] {
+            if {![string match "after the ECO route, extracted:*" $line]} {
+                lappend kept $line
+            }
+        }
+        close $stream
+    }
+    set report [open $reports_dir/5_2_eco.txt w]
+    foreach line $kept {
+        puts $report $line
+    }
     set needs_repair [expr {$hold_before < 0}]
     utl::info FLW 912 [format "ECO route: hold WNS %.1f ps at FF alone, every endpoint" $hold_before]
     puts $report [format "after the ECO route, extracted: hold WNS %.1f ps at FF alone, every endpoint" $hold_before]
 } else {
+    set report [open $reports_dir/5_2_eco.txt w]
     # Hold on the captures of axi_clk is left out of the repair in this
     # two-corner session, which mixes that clock's latency between the
     # corners, as in the clock stage's repair. The FF session repairs them.
@@ -72,11 +113,11 @@ close $report
 
 # REPAIR
 # Only a routed top that misses timing, slew or capacitance is touched. The
-# repair works on the extracted parasitics inside the global router's
-# incremental mode, and only the nets that it changes are routed again: each
-# net's pins, with their cells' masters and places, are listed before the
-# repair and after it, and a net whose list differs, or that is new, loses
-# its wires. The detailed router keeps every other wire. Destroying every
+# repair works on the extracted parasitics, and only the nets that it
+# changes are routed again: each net's pins, with their cells' masters and
+# places, are listed before the repair and after it, and a net whose list
+# differs, or that is new, is listed for the route phase, which takes its
+# wires away. The detailed router keeps every other wire. Destroying every
 # wire, as the slice's ECO does, would cost the top's whole detailed route.
 proc net_signatures {} {
     set signatures [dict create]
@@ -96,60 +137,97 @@ proc net_signatures {} {
     return $signatures
 }
 
-# The signal and clock nets of every placed cell whose box, widened by dx
-# and dy (database units) on each side, overlaps one of the given cells
-# lose their wires. Returns the number of nets that had wires.
-proc destroy_neighbour_wires {cells dx dy} {
+# The cells and nets of the scan enable's tree: the buffers and inverters
+# below the port scan_en, with their output nets, the port's net aside.
+proc scan_enable_tree {} {
     set block [ord::get_db_block]
-    # Cells by row, keyed by the lower edge of their box.
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "NONE"} continue
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
+    set port [$block findBTerm scan_en]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        utl::error FLW 920 "no net on the port scan_en"
     }
-    set count 0
-    foreach cell $cells {
-        set box [$cell getBBox]
-        set x0 [expr {[$box xMin] - $dx}]
-        set x1 [expr {[$box xMax] + $dx}]
-        set y0 [expr {[$box yMin] - $dy}]
-        set y1 [expr {[$box yMax] + $dy}]
-        dict for {row members} $rows {
-            if {$row >= $y1} continue
-            foreach member $members {
-                lassign $member xlo xhi yhi inst
-                if {$yhi <= $y0 || $xhi <= $x0 || $xlo >= $x1} continue
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                    set wire [$net getWire]
-                    if {$wire eq "NULL"} continue
-                    odb::dbWire_destroy $wire
-                    incr count
+    set objects {}
+    set queue [list [$port getNet]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|HB)} $master]} continue
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            lappend objects $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend objects [$output getNet]
+                    lappend queue [$output getNet]
                 }
             }
         }
     }
-    return $count
+    return $objects
 }
 
 if {$needs_repair} {
     remove_fillers
-    set_global_routing_layer_adjustment $signal_layers $route_adjustment
-    set_global_routing_layer_adjustment M6-M7 $upper_route_adjustment
-    foreach {layer adjustment} $pin_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
     set before [net_signatures]
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    global_route -start_incremental
+    # PARASITICS OF CHANGED NETS
+    # The repair reads the extracted parasitics, but a net that it makes or
+    # changes has none, and with no estimate to fall back on the resizer
+    # judged such nets by wire-load models (EST-0027), that is without their
+    # wires. In run bht_top_20_route that repair reached -22.9 ps by its own
+    # count and the extracted ECO route read -218.4 ps at SS, on buffers that
+    # it had sized for no wire: a BUFx3 driving 40 fF of wire to a slew of
+    # 357 ps, a BUFx2 to 437 ps (runs/bht_top_20_route.rst). So every net is
+    # first estimated from placement, which makes the placement estimate the
+    # source for the nets that the repair changes, and the extracted
+    # parasitics are then read over it for every net that has them. The
+    # placement estimate is optimistic: on the worst path of that route the
+    # extracted data path took 142 ps longer than the estimate (991 against
+    # 849 ps), and on its five worst paths the extracted loads of nets over
+    # 5 fF were 15% higher.
+    estimate_parasitics -placement
+    foreach corner $stage_corners {
+        read_spef -corner $corner $spef
+    }
     if {!$hold_session} {
+        # SCAN ENABLE TREE
+        # The placement stage builds the scan enable's tree and marks it
+        # don't-touch, so that timing repair keeps it whole, and no stage
+        # ever repaired its slew: on the final database of run
+        # bht_top_20_route the port's BUFx2 drove 188 fF of wire to the
+        # tree's 16 upper buffers (1.30 ns at its output, 2.11 ns at the far
+        # end), and the clock gates' SE pins read 4.56 ns at SS against the
+        # limit of 320 ps, 1,408 pins over in all. The mark is lifted for
+        # this slew repair, and set again on the tree with its new buffers
+        # before timing repair. Every net of the tree is routed again in the
+        # route phase in any case (SCAN-ENABLE NETS there). The resizer
+        # passes over nets that case analysis holds constant, as the
+        # functional mode's SDC holds scan_en, test_mode and jtag_trst_n,
+        # while signoff judges their slew in every mode: with the mark
+        # lifted alone, the repair left 1,352 of the 1,371 violations. So
+        # the case analysis is lifted for the slew repair as well.
+        set scan_enable_tree [scan_enable_tree]
+        foreach object $scan_enable_tree {
+            $object setDoNotTouch 0
+        }
+        set held_ports [get_ports {test_mode scan_en jtag_trst_n}]
+        unset_case_analysis $held_ports
+        set slew_tree_before [sta::max_slew_violation_count]
         repair_design -slew_margin $slew_margin
+        set slew_tree_after [sta::max_slew_violation_count]
+        set_case_analysis 0 $held_ports
+        set scan_enable_tree [scan_enable_tree]
+        foreach object $scan_enable_tree {
+            $object setDoNotTouch 1
+        }
+        utl::info FLW 919 "slew repair without case analysis: $slew_tree_before slew violations before, $slew_tree_after after; [llength $scan_enable_tree] cells and nets of the scan enable's tree marked don't-touch"
         # A trial of this repair on the top's first detailed route, without a
         # bound on its passes, had not finished its first pass after 25
         # minutes; the bound is the global-route stage's.
@@ -175,113 +253,35 @@ if {$needs_repair} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/${attempt_name}_congestion.rpt
 
     set after [net_signatures]
-    set rerouted 0
+    set changed {}
     dict for {name pins} $after {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+        lappend changed $name
     }
-    utl::info FLW 902 "$rerouted of [dict size $after] nets changed by the repair are routed again"
-
-    # SCAN-ENABLE NETS
-    # On the first ECO route of run bht_top_17_grt's route the router stopped
-    # in its first iteration with DRT-1231 (a pin without an access point),
-    # three times on three scan-enable pins of registers that the repair had
-    # not touched: once with no net but the changed ones rerouted, and twice
-    # more with the nets of every cell within 0.5 um of a changed cell
-    # rerouted as well, the second time after the nets round the first
-    # failing pin had lost their wires too (runs/bht_top_18_eco.rst). Every
-    # failing pin lay on the scan enable's tree, whose nets of up to 172 pins
-    # cross many of the router's work regions, so every net that reaches a
-    # scan-enable pin loses its wires and is routed anew. That does not cover
-    # every case: on the route of run bht_top_19_grt the router stopped once
-    # more, on the D pin of an ingress slot register (see PINS WITHOUT ACCESS
-    # POINTS below).
-    # The FF session's few hold buffers leave the scan enable's tree alone.
-    set scan_enable_nets 0
-    foreach net [$block getNets] {
-        if {$hold_session} break
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SE"} {
-                odb::dbWire_destroy [$net getWire]
-                incr scan_enable_nets
-                break
-            }
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters [$inst getName]]} {
+            lappend new_cells [$inst getName]
         }
     }
-    utl::info FLW 906 "$scan_enable_nets more nets that reach scan-enable pins are routed again"
-    # The detailed router leaves routed nets alone in its first three
-    # iterations (0 to 2), which route the nets that lost their wires; from
-    # the fourth it repairs the violations that remain, the first route's
-    # among them. Each such iteration took about an hour on the top's first
-    # route (run bht_top_12_route) and 22 minutes in run bht_top_18_eco, so
-    # the stage stops after its sixth. The FF session stops after the third,
-    # once its own nets are routed.
-    set eco_end_iteration [expr {$hold_session ? 2 : 5}]
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    # PINS WITHOUT ACCESS POINTS
-    # Should the router still stop with DRT-1231, the stage writes the pin's
-    # cell to the list below and stops with FLW-0910, and the make rule runs
-    # the stage again in a fresh session, which first destroys the nets of
-    # every listed cell and of its neighbours within 1 um and one row. The
-    # route is not started again in the same session: there it kept the
-    # failed attempt's markers and, it seems, its wires (run bht_top_19_grt:
-    # 126,561, 90,396 and 87,238 violations after the first three iterations
-    # of a restart, against 53,084 and 21,493 without one in run
-    # bht_top_18_eco).
-    set no_access_list $reports_dir/${attempt_name}_no_access.txt
-    if {[file exists $no_access_list]} {
-        set stream [open $no_access_list]
-        set listed [split [string trim [read $stream]] "\n"]
-        close $stream
-        set cells {}
-        foreach name $listed {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                utl::error FLW 909 "no cell $name from $no_access_list"
-            }
-            lappend cells $inst
-        }
-        set count [destroy_neighbour_wires $cells 1000 270]
-        utl::info FLW 911 "[llength $cells] cells whose pins had no access point; $count nets round them lose their wires"
-    }
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $reports_dir/${attempt_name}_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-            -droute_end_iter $eco_end_iteration
-    } message]
-    set output [utl::teeStringEnd]
-    if {$failed} {
-        if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
-            utl::error FLW 907 "detailed route failed: $message"
-        }
-        if {[$block findInst $inst_name] eq "NULL"} {
-            set inst_name [string map {\\ {}} $inst_name]
-        }
-        set stream [open $no_access_list a]
-        puts $stream $inst_name
-        close $stream
-        utl::error FLW 910 "$inst_name/$pin_name has no access point; listed in $no_access_list for the next attempt"
-    }
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    check_macros
-    check_supply $supply_nets 0
-    report_cells $level 5_2_eco
-    save_stage $level 5_2_eco
+    utl::info FLW 902 "[llength $changed] of [dict size $after] nets changed by the repair, [llength $new_cells] new cells"
+    save_stage $level ${attempt_name}_repair
+    set stream [open $new_cells_list w]
+    puts -nonewline $stream [join $new_cells "\n"]
+    close $stream
+    # The list of changed nets is written last: the route phase takes its
+    # presence as the sign of a repaired database.
+    set stream [open $changed_list w]
+    puts -nonewline $stream [join $changed "\n"]
+    close $stream
     exit
 }
 
 # UNTOUCHED
-# A top that needs no repair goes on as the router wrote it.
+# A top that needs no repair goes on as the router wrote it, and the route
+# phase, finding no list of changed nets, leaves it alone.
 if {!$hold_session} {
     report_cells $level 5_2_eco
     file copy -force [stage_db $level 5_route] [stage_db $level 5_2_eco]
