@@ -77,10 +77,29 @@ pins lost their wires.
   1,220 in run ``bht_top_20_route``). The stage then stopped on ``check_supply``: 106
   cells marked don't-touch, the tree's new buffers among them, were on no supply net,
   since ``global_connect`` had skipped them. No database was saved.
-- Attempt 3, from 18:37, keeps attempt 1's list of cells and connects the marked cells.
+- Attempt 3, from 18:37, kept attempt 1's list of cells and connected the marked cells:
+  the same 29,025 to 802 violations, and the main session's database was saved at 20:04
+  and extracted.
+
+Extracted, with the main session's SPEF and the SS corner alone (a session of its own
+on copies of ``5_2_eco.odb`` and ``5_2_eco.spef``, reading the functional SDC)::
+
+    setup WNS -96.9 ps, TNS -7,427 ps at SS; 56 slew violations
+
+against -218.4 ps and TNS -11,715 ps on run ``bht_top_20_route``'s final, and 1,408
+slew violations at SS in its sign-off run. The worst path is again port 1's
+``chosen_slot`` into ``req_data[551]_reg``; its buffers are now sized for their wires
+(``wire8180``, a BUFx2 in run 20, is a BUFx16f), but two wire segments cost 166 and
+130 ps round the spine, so the repair's -14.2 ps was 83 ps optimistic, and setup stands
+where it was before the stage (-92.9 ps). The slew that remains is at most 380 ps
+against 320 ps, on clock-gate SE and enable pins in the ingress and one wire buffer.
+The FF session's line reads hold -1.4 ps at FF alone on every endpoint; it inserted 21
+hold buffers, and its attempt 1 stopped with DRT-1231 on the SE pin of
+``u_rsp_egress.g_lane[4].g_slot[0].response[0]_reg``, the pin on which run 20's FF
+session first stopped as well, so these pins are not next to the new buffers.
 
 Left open
 ---------
 
-At this record's commit the third attempt, the FF session, the final stage and a
-sign-off run on this database had not ended.
+At this record's commit the FF session's route, the final stage and a sign-off run on
+this stage's database had not ended.

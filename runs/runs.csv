@@ -76,4 +76,4 @@ bht_slice_17_signoff,45c15ef,bht_slice,6_final,12.8,,6.1,,0,3891,,"new machine, 
 bht_top_20_route,917a3f8,bht_top,5_route,-92.9,-9665.0,-12.3,,2585,,84.8,"new RTL (divider through reset, TAP fail-flag copy); placement at max_phi_coef 1.03; global-route stage -7.2 ps, +2.1 ps hold at FF alone on every endpoint, hot-spot overflow 27; route 8 threads 1 h 42 min: 51756, 12455, 11750, 2585 violations; extracted, one corner a session: setup SS, hold FF every endpoint; ECO stage stopped in its first router iteration"
 bht_top_20_route,2859f16,bht_top,6_final,-218.4,-11715.2,1.9,,1373,,84.8,"ECO stage on this run's route (08:45 to 12:19, eight threads): main session repair on wire-load estimates of changed nets, 1220 violations after iteration 5; FF session, hold -2.1 ps, 35 buffers, DRT-1231 on scan-enable pins in attempts 1 to 4, 1373 violations; final extracted one mode and corner a session: setup SS, hold FF; shift hold -9.8 ps at FF; no sign-off run"
 bht_top_20_signoff,2c8a793,bht_top,6_final,-218.4,-11720.0,1.9,,1298,,84.8,"sign-off of run bht_top_20_route's final (every check, drc alone after): SIGNOFF FAIL, 22 checks pass; routing 1298 violations and 484 shorts, lvs 43 shorted nets, drc 73 markers in 236 windows, slew 4.56 ns on the scan enable tree (1408 pins), clk port skew 68.9 ps, clock slew 64.4 ps on 20 pins"
-bht_top_21_eco,d92725b,bht_top,5_2_eco,-14.2,,2.0,,802,,,"scratch: ECO stage on run bht_top_20_route's route, repair on placement estimates of changed nets and scan enable slew without case analysis; figures are the repair's own estimates; route attempt 2: 29025 to 802 violations after iterations 0 to 5, then check_supply stopped on 106 don't-touch cells that global_connect skipped; no database saved"
+bht_top_21_eco,d92725b,bht_top,5_2_eco,-96.9,-7426.8,-1.4,,802,,,"ECO stage on run bht_top_20_route's route, repair on placement estimates of changed nets (-14.2 ps by its own count) and scan enable slew without case analysis; main session's database extracted, setup at SS alone, 56 slew violations; hold is the FF session's opening line at FF alone; route 29025 to 802 violations after iterations 0 to 5 (attempt 3; attempt 2 stopped on check_supply, mended)"

@@ -39,8 +39,11 @@ and what it found.
   the nets that it changed without their wires (flow of commit `2859f16`). The stage now
   judges them by placement estimates and repairs the scan enable tree's slew (commit
   `d92725b`); its run on the same route left 802 router violations after six iterations
-  and then stopped before saving (run `bht_top_21_eco`), and a new attempt of its route
-  had not ended at this revision.
+  (run `bht_top_21_eco`), and its main session's database, extracted, reads setup -96.9
+  ps at SS (TNS -7.4 ns) with 56 slew violations, against -218.4 ps and 1,408: setup is
+  back where the route stood before the stage (-92.9 ps), since the placement estimate
+  of its long wires round the crowded spine was 83 ps optimistic. Its FF session and
+  final stage had not ended at this revision.
 - The top's sign-off run on the final database of run `bht_top_20_route` (run
   `bht_top_20_signoff`) passes 22 checks; routing, lvs, drc, slack, clocks and
   electrical are open, each under its `bht_top:` row in `signoff/pending`, and the record
@@ -100,8 +103,8 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM (00400000), on the flow's final netlists of both levels | `make bist-final` on the final of `bht_top_20_route`, `2859f16`, with `bht_slice_17_signoff` |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, on a new machine from an empty build (run `bht_slice_17_signoff`); top SIGNOFF FAIL on its final database after the ECO stage: 22 checks pass, routing, lvs, drc (73 markers in 236 of 1,176 windows), slack, clocks and electrical open, record failed (each in `signoff/pending`) | `bht_slice_17_signoff`, `45c15ef`; `bht_top_20_signoff` on the final of `bht_top_20_route`, `2859f16` |
 | top global route | no overflow | 317 after the stage's first route (1,051 in run `bht_top_19_grt`), 27 of it in the spine where column 2's channel meets it (869 there in run 19); its repair runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -7.2 ps at SS (TNS -20.2 ps), above the floor of -30 ps for a detailed route; hold +2.1 ps at FF alone on every endpoint (+2.0 ps in the two-corner session, which leaves the captures on `axi_clk` out, as run 19's +2.0 ps did) | `bht_top_20_route`, `917a3f8` |
-| top detailed route | no violation | 2,585 router violations after four iterations (51,756, 12,455, 11,750, 2,585), 986 of them in the spine at x = 360 to 440 um and 322 at its west end; after the ECO stage and its hold session at FF alone, 1,373; with the ECO stage of `d92725b` on the same route, 802 after the main session's sixth iteration (the stage then stopped before saving) | `bht_top_20_route`, `917a3f8` (route), `2859f16` (ECO stage); `bht_top_21_eco`, `d92725b` |
-| core clock, top, routed | 1.111 ns at every corner | final database after the ECO stage, by the sign-off slack check: setup -218.4 ps at SS (199 endpoints, TNS -11.72 ns; `chosen_slot[15]` to `req_data[551]`, nets that the repair changed on wire-load estimates), +17.1 ps at TT, +142.1 ps at FF; hold +1.9 ps at FF, +6.0 ps at TT, +8.4 ps at SS in every mode. Flat through both levels: setup -219.2 ps at SS, shift hold -2.6 ps at SS and -1.4 ps at FF. The ECO stage of `d92725b`, repairing on placement estimates of changed nets, reached -14.2 ps at SS by its own count (not yet routed to a final). On the detailed route before the ECO stage, extracted: setup -92.9 ps at SS, hold -12.3 ps at FF | `bht_top_20_signoff` and `make flat-timing` on the final of `bht_top_20_route`, `2859f16`; `bht_top_21_eco`, `d92725b` |
+| top detailed route | no violation | 2,585 router violations after four iterations (51,756, 12,455, 11,750, 2,585), 986 of them in the spine at x = 360 to 440 um and 322 at its west end; after the ECO stage and its hold session at FF alone, 1,373; with the ECO stage of `d92725b` on the same route, 802 after the main session's sixth iteration | `bht_top_20_route`, `917a3f8` (route), `2859f16` (ECO stage); `bht_top_21_eco`, `d92725b` |
+| core clock, top, routed | 1.111 ns at every corner | final database after the ECO stage, by the sign-off slack check: setup -218.4 ps at SS (199 endpoints, TNS -11.72 ns; `chosen_slot[15]` to `req_data[551]`, nets that the repair changed on wire-load estimates), +17.1 ps at TT, +142.1 ps at FF; hold +1.9 ps at FF, +6.0 ps at TT, +8.4 ps at SS in every mode. Flat through both levels: setup -219.2 ps at SS, shift hold -2.6 ps at SS and -1.4 ps at FF. The ECO stage of `d92725b`, repairing on placement estimates of changed nets, reached -14.2 ps at SS by its own count and -96.9 ps extracted after its route (main session, no final yet). On the detailed route before the ECO stage, extracted: setup -92.9 ps at SS, hold -12.3 ps at FF | `bht_top_20_signoff` and `make flat-timing` on the final of `bht_top_20_route`, `2859f16`; `bht_top_21_eco`, `d92725b` |
 
 ## Building
 
