@@ -139,11 +139,15 @@ $(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SETUP) $(TOP_SDC
 # eco.tcl, PHASES). A pin without an access point stops the route with
 # FLW-0910 after listing its cell, and the route phase runs again in a fresh
 # process, at most ten times (flow/bht_top/eco_route.tcl, PINS WITHOUT
-# ACCESS POINTS). The stage's database is then extracted, and hold is
-# repaired again in a session with the FF corner alone, which may stop and
-# run again in the same way.
+# ACCESS POINTS). The stage's database is then extracted, repaired and
+# routed a second time on its own extraction (flow/bht_top/eco.tcl, SECOND
+# PASS), extracted again, and hold is repaired again in a session with the
+# FF corner alone, which may stop and run again in the same way. The second
+# pass starts from the first pass's list of cells without access points,
+# since it routes the same cells again; each other session starts from none.
 define eco_attempts
 	@rm -f $(TOP)/reports/$(2)_no_access.txt
+	$(if $(3),@if [ -f $(TOP)/reports/$(3)_no_access.txt ]; then cp $(TOP)/reports/$(3)_no_access.txt $(TOP)/reports/$(2)_no_access.txt; fi)
 	@for attempt in 1 2 3 4 5 6 7 8 9 10; do \
 		echo "$(1) $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/$(2).log, attempt $$attempt"; \
 		if $(1) $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/$(2).log 2>&1; then exit 0; fi; \
@@ -160,6 +164,11 @@ $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 	$(call eco_attempts,CORNER=SS_FF ECO_PHASE=route,5_2_eco)
 	STAGE=5_2_eco $(TOP_OPENROAD) flow/bht_top/extract.tcl > $(TOP)/logs/5_2_eco_extract.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/5_2_eco_extract.log; exit 1; }
+	CORNER=SS_FF ECO_PASS=2 ECO_PHASE=repair $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/5_2_eco_pass2_repair.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/5_2_eco_pass2_repair.log; exit 1; }
+	$(call eco_attempts,CORNER=SS_FF ECO_PASS=2 ECO_PHASE=route,5_2_eco_pass2,5_2_eco)
+	STAGE=5_2_eco $(TOP_OPENROAD) flow/bht_top/extract.tcl > $(TOP)/logs/5_2_eco_pass2_extract.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/5_2_eco_pass2_extract.log; exit 1; }
 	CORNER=FF ECO_PHASE=repair $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/5_2_eco_hold_repair.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/5_2_eco_hold_repair.log; exit 1; }
 	$(call eco_attempts,CORNER=FF ECO_PHASE=route,5_2_eco_hold)

@@ -3,6 +3,10 @@ source flow/bht_top/setup.tcl
 # Global-route adjustment of M6 and M7, which carry no pins at the top.
 set upper_route_adjustment 0.10
 
+# Wire RC of the nets that the repair changes, as a factor on the kit's
+# (see PARASITICS OF CHANGED NETS).
+set changed_net_rc_scale 1.2
+
 # Detailed routing is most of the top's run time, so this stage runs on
 # eight threads, pinned so that its result repeats.
 set_thread_count 8
@@ -13,10 +17,23 @@ set_thread_count 8
 # every endpoint, the captures on axi_clk among them (see the clock stage).
 # Setup is not timed there, since SS is not loaded: the final reports read it.
 set hold_session [expr {[from_env CORNER ""] eq "FF"}]
+# SECOND PASS
+# With ECO_PASS=2 the two-corner session runs again on its own routed and
+# extracted database (stage 5_2_eco), so that the repair sees the wires of
+# the nets that the first pass changed as the router laid them, detours
+# and all, and saves stage 5_2_eco again.
+set eco_pass [from_env ECO_PASS 1]
+if {$eco_pass ni {1 2}} {
+    utl::error FLW 921 "ECO_PASS is $eco_pass, not 1 or 2"
+}
 if {$hold_session} {
     set stage 5_2_eco
     set stage_corners {FF}
     set attempt_name 5_2_eco_hold
+} elseif {$eco_pass == 2} {
+    set stage 5_2_eco
+    set stage_corners {SS FF}
+    set attempt_name 5_2_eco_pass2
 } else {
     set stage 5_route
     set stage_corners {SS FF}
@@ -94,7 +111,8 @@ if {$hold_session} {
     utl::info FLW 912 [format "ECO route: hold WNS %.1f ps at FF alone, every endpoint" $hold_before]
     puts $report [format "after the ECO route, extracted: hold WNS %.1f ps at FF alone, every endpoint" $hold_before]
 } else {
-    set report [open $reports_dir/5_2_eco.txt w]
+    # The first pass starts the stage's report; the second adds its line.
+    set report [open $reports_dir/5_2_eco.txt [expr {$eco_pass == 2 ? "a" : "w"}]]
     # Hold on the captures of axi_clk is left out of the repair in this
     # two-corner session, which mixes that clock's latency between the
     # corners, as in the clock stage's repair. The FF session repairs them.
@@ -104,7 +122,7 @@ if {$hold_session} {
     set slew_before [sta::max_slew_violation_count]
     set cap_before [sta::max_capacitance_violation_count]
     set needs_repair [expr {$setup_before < 0 || $hold_before < 0 || $slew_before || $cap_before}]
-    set line [format "routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF on every endpoint (%.1f ps without the captures on axi_clk), %d slew and %d capacitance violations" \
+    set line [format "[expr {$eco_pass == 2 ? {after the first ECO route, extracted} : {routed}}]: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF on every endpoint (%.1f ps without the captures on axi_clk), %d slew and %d capacitance violations" \
         $setup_before $hold_before $hold_repaired $slew_before $cap_before]
     utl::info FLW 901 $line
     puts $report $line
@@ -192,6 +210,28 @@ if {$needs_repair} {
     # extracted data path took 142 ps longer than the estimate (991 against
     # 849 ps), and on its five worst paths the extracted loads of nets over
     # 5 fF were 15% higher.
+    #
+    # The estimate of the nets that the repair changes is therefore scaled:
+    # the kit's signal wire resistance and capacitance are taken 1.2 times.
+    # On the 1,872 nets that the repair of run bht_top_21_eco changed, the
+    # extracted wire capacitance of its route was 1.26 to 1.32 times the
+    # placement estimate for nets of over 1 fF (sums by size class). With
+    # ideal clocks, of that route's 40 worst extracted setup endpoints at SS,
+    # the estimate of every net at the kit's RC put 26 among its own 400
+    # worst, 29 to 168 ps optimistic (73 ps on average); at 1.2 times it put
+    # 24 there, from 64 ps pessimistic to 17 ps optimistic (18 ps
+    # pessimistic on average), and at 1.3 times 24, 21 to 129 ps
+    # pessimistic. The other endpoints read better still in each estimate.
+    # The factor is a mean over the design: on the nets that the repair
+    # does not change the extracted parasitics stand.
+    set kit_rc [open $kit_dir/setRC.tcl]
+    set kit_rc_text [read $kit_rc]
+    close $kit_rc
+    if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $kit_rc_text -> kit_r kit_c]} {
+        utl::error FLW 922 "no signal wire RC in $kit_dir/setRC.tcl"
+    }
+    set_wire_rc -signal -resistance [expr {$changed_net_rc_scale * $kit_r}] \
+        -capacitance [expr {$changed_net_rc_scale * $kit_c}]
     estimate_parasitics -placement
     foreach corner $stage_corners {
         read_spef -corner $corner $spef
@@ -282,7 +322,7 @@ if {$needs_repair} {
 # UNTOUCHED
 # A top that needs no repair goes on as the router wrote it, and the route
 # phase, finding no list of changed nets, leaves it alone.
-if {!$hold_session} {
+if {!$hold_session && $eco_pass == 1} {
     report_cells $level 5_2_eco
     file copy -force [stage_db $level 5_route] [stage_db $level 5_2_eco]
 }
