@@ -144,7 +144,10 @@ $(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_SETUP) $(TOP_SDC
 # PASS), extracted again, and hold is repaired again in a session with the
 # FF corner alone, which may stop and run again in the same way. The second
 # pass starts from the first pass's list of cells without access points,
-# since it routes the same cells again; each other session starts from none.
+# and the FF session from the second pass's, since a pin without an access
+# point in one session of a route was seen to stop a later one again (run
+# bht_top_21_eco: the D pin of an ingress slot register, in the main and
+# the FF session).
 define eco_attempts
 	@rm -f $(TOP)/reports/$(2)_no_access.txt
 	$(if $(3),@if [ -f $(TOP)/reports/$(3)_no_access.txt ]; then cp $(TOP)/reports/$(3)_no_access.txt $(TOP)/reports/$(2)_no_access.txt; fi)
@@ -171,7 +174,7 @@ $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 		|| { tail -20 $(TOP)/logs/5_2_eco_pass2_extract.log; exit 1; }
 	CORNER=FF ECO_PHASE=repair $(TOP_OPENROAD) flow/bht_top/eco.tcl > $(TOP)/logs/5_2_eco_hold_repair.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/5_2_eco_hold_repair.log; exit 1; }
-	$(call eco_attempts,CORNER=FF ECO_PHASE=route,5_2_eco_hold)
+	$(call eco_attempts,CORNER=FF ECO_PHASE=route,5_2_eco_hold,5_2_eco_pass2)
 
 # FINAL DATABASE, NETLIST AND GDS
 $(TOP)/stamps/final: $(TOP)/5_2_eco.odb $(TOP_SETUP) flow/bht_top/final.tcl FORCE

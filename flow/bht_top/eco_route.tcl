@@ -233,17 +233,24 @@ set failed [catch {
         -droute_end_iter $eco_end_iteration
 } message]
 set output [utl::teeStringEnd]
+# Every pin that the router names is listed: in run bht_top_21_eco's FF
+# session it named two at once.
 if {$failed} {
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+    set matches [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output]
+    if {![llength $matches]} {
         utl::error FLW 907 "detailed route failed: $message"
     }
-    if {[$block findInst $inst_name] eq "NULL"} {
-        set inst_name [string map {\\ {}} $inst_name]
-    }
     set stream [open $no_access_list a]
-    puts $stream $inst_name
+    set pins {}
+    foreach {all inst_name pin_name} $matches {
+        if {[$block findInst $inst_name] eq "NULL"} {
+            set inst_name [string map {\\ {}} $inst_name]
+        }
+        puts $stream $inst_name
+        lappend pins $inst_name/$pin_name
+    }
     close $stream
-    utl::error FLW 910 "$inst_name/$pin_name has no access point; listed in $no_access_list for the next attempt"
+    utl::error FLW 910 "[join $pins {, }]: no access point; listed in $no_access_list for the next attempt"
 }
 filler_placement $fill_cells
 # global_connect passes over cells marked don't-touch, as the scan enable's
