@@ -271,8 +271,15 @@ if {$needs_repair} {
         # A trial of this repair on the top's first detailed route, without a
         # bound on its passes, had not finished its first pass after 25
         # minutes; the bound is the global-route stage's.
+        # The repair removes no buffer: in run bht_top_22_eco's second pass
+        # it took out the middle of a chain of repeaters along the die's
+        # south edge, which left a net of 330 um behind one BUFx12f (71.7 fF
+        # extracted against 17.7 fF before, 447 ps of wire delay), the
+        # routed database's worst path at -71.7 ps. With buffer removal
+        # skipped, that pass's repair ended at -72.8 ps by its own count,
+        # against -219.3 ps with it; that trial was not routed.
         set_kit_dont_use 1
-        repair_timing -setup -repair_tns 100 -max_passes 10
+        repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
         set_kit_dont_use 0
     }
     repair_timing -hold -hold_margin $hold_margin

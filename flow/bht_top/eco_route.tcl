@@ -158,10 +158,12 @@ if {[llength $unguided]} {
 # every case: on the route of run bht_top_19_grt the router stopped once
 # more, on the D pin of an ingress slot register (see PINS WITHOUT ACCESS
 # POINTS below).
-# The FF session's few hold buffers leave the scan enable's tree alone.
+# The FF session does the same: its few hold buffers leave the tree alone,
+# but its route stopped on scan-enable pins without access points in four
+# attempts of run bht_top_20_route, three of run bht_top_21_eco and three
+# of run bht_top_22_eco, at 15 to 25 minutes an attempt.
 set scan_enable_nets 0
 foreach net [$block getNets] {
-    if {$hold_session} break
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SE"} {
