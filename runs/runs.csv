@@ -77,3 +77,6 @@ bht_top_20_route,917a3f8,bht_top,5_route,-92.9,-9665.0,-12.3,,2585,,84.8,"new RT
 bht_top_20_route,2859f16,bht_top,6_final,-218.4,-11715.2,1.9,,1373,,84.8,"ECO stage on this run's route (08:45 to 12:19, eight threads): main session repair on wire-load estimates of changed nets, 1220 violations after iteration 5; FF session, hold -2.1 ps, 35 buffers, DRT-1231 on scan-enable pins in attempts 1 to 4, 1373 violations; final extracted one mode and corner a session: setup SS, hold FF; shift hold -9.8 ps at FF; no sign-off run"
 bht_top_20_signoff,2c8a793,bht_top,6_final,-218.4,-11720.0,1.9,,1298,,84.8,"sign-off of run bht_top_20_route's final (every check, drc alone after): SIGNOFF FAIL, 22 checks pass; routing 1298 violations and 484 shorts, lvs 43 shorted nets, drc 73 markers in 236 windows, slew 4.56 ns on the scan enable tree (1408 pins), clk port skew 68.9 ps, clock slew 64.4 ps on 20 pins"
 bht_top_21_eco,d92725b,bht_top,5_2_eco,-96.9,-7426.8,-1.4,,802,,,"ECO stage on run bht_top_20_route's route, repair on placement estimates of changed nets (-14.2 ps by its own count) and scan enable slew without case analysis; main session's database extracted, setup at SS alone, 56 slew violations; hold is the FF session's opening line at FF alone; route 29025 to 802 violations after iterations 0 to 5 (attempt 3; attempt 2 stopped on check_supply, mended)"
+bht_top_22_eco,0b02bcd,bht_top,5_2_eco,-71.7,-4673.3,,,1080,,,"ECO stage's second pass on run bht_top_21_eco's first-pass database (changed nets at 1.2 times the kit's RC): repair -80.2 to -219.3 ps by its own count after 75 buffer removals; route 29426 to 1080 violations after iterations 0 to 5, one attempt; extracted, setup at SS alone, 31 slew violations; worst path through a 330 um net left by the buffer removals"
+bht_top_22_eco,0b02bcd,bht_top,6_final,-72.3,-4735.4,1.3,,1322,,84.9,"FF session: hold -0.7 ps at FF, 11 buffers, DRT-1231 on SE pins in attempts 1 to 3, 1322 violations after attempt 4; final reports extracted, one mode and corner a session; shift hold -9.8 ps at FF on the flow's SDC"
+bht_top_22_signoff,ce15be9,bht_top,6_final,-72.3,-4735.0,1.3,,1201,,84.9,"sign-off of run bht_top_22_eco's final, every check in one run with --record (31 min, -j 14): SIGNOFF OPEN, 23 checks pass; routing 1201 violations and 430 shorts, lvs 39 shorted nets, drc 71 markers in 5 rules, slew 0.955 ns on 31 pins, clk port skew 69.3 ps, clock slew 65.1 ps on 24 pins"

@@ -41,16 +41,16 @@ bht_top,bench_same_cycle_sweep_retried,6
 bht_top,bench_slice_requests_per_kcycle,1000
 bht_top,bench_south_memory_requests_per_kcycle,1000
 bht_top,bench_workload_retries,0
-bht_top,cell_area_um2,9479.39
-bht_top,core_area_um2,110630
-bht_top,die_area_um2,112317
-bht_top,excepted_endpoints,4410
+bht_top,cell_area_um2,9569.16
+bht_top,core_area_um2,111880
+bht_top,die_area_um2,113576
+bht_top,excepted_endpoints,4418
 bht_top,exceptions,20
-bht_top,hold_slack_ns,-0.018031
+bht_top,hold_slack_ns,0.001308
 bht_top,max_delays_ns,24.022
 bht_top,period_ns,1.111
-bht_top,power_mw,151.053
-bht_top,setup_slack_ns,-0.138543
-bht_top,synth_cells,44264
-bht_top,timed_endpoints,147970
-bht_top,wire_length_um,991546
+bht_top,power_mw,149.099
+bht_top,setup_slack_ns,-0.072252
+bht_top,synth_cells,44328
+bht_top,timed_endpoints,148105
+bht_top,wire_length_um,984609

@@ -19,8 +19,8 @@ The design has two levels: `bht_slice`, hardened once and placed eight times, an
 The routed slice of run `bht_slice_16_signoff`: the four SRAMs stand at the far (north)
 edge in back-to-back pairs, and the spine edge with its pins is to the south. The slice's
 own M6 wires stay over the SRAM block; the rest of its M6 is left to the top. The top's
-routed final database is in `runs/bht_top_20_route.png` (layout) and
-`runs/bht_top_20_final_paths.png` (its worst setup paths at SS); where its global route
+routed final database is in `runs/bht_top_22_final.png` (layout, run `bht_top_22_eco`)
+and `runs/bht_top_22_final_paths.png` (its worst setup paths at SS); where its global route
 was crowded, before and after the placement change of that run, is in
 `runs/bht_top_20_grt_overflow.png`. Each run's record in `runs/` tells how it was made
 and what it found.
@@ -34,29 +34,29 @@ and what it found.
   specification's share (9.04% against 4%; `slice_scan_wiring` in `signoff/pending`).
 - `bht_top` runs from synthesis to GDS through the flow (`make top-final`). Its last
   detailed route left 2,585 router violations after the stage's four iterations (run
-  `bht_top_20_route`, flow of commit `917a3f8`). Its ECO stage on that route ended at
-  1,373, and its final database reads setup -218.4 ps at SS, since that repair judged
-  the nets that it changed without their wires (flow of commit `2859f16`). The stage now
-  judges them by placement estimates and repairs the scan enable tree's slew (commit
-  `d92725b`); its run on the same route left 802 router violations after six iterations
-  (run `bht_top_21_eco`), and its main session's database, extracted, reads setup -96.9
-  ps at SS (TNS -7.4 ns) with 56 slew violations, against -218.4 ps and 1,408: setup is
-  back where the route stood before the stage (-92.9 ps), since the placement estimate
-  of its long wires round the crowded spine was 83 ps optimistic. Its FF session and
-  final stage had not ended at this revision.
-- The top's sign-off run on the final database of run `bht_top_20_route` (run
-  `bht_top_20_signoff`) passes 22 checks; routing, lvs, drc, slack, clocks and
-  electrical are open, each under its `bht_top:` row in `signoff/pending`, and the record
-  check fails until a run of every check writes `runs/signoff.csv`. Scan shift and BIST
-  through the TAP pass on the flow's final netlists of both levels; flat timing, clock
-  insertion and skew, and scan wiring miss (rows `flat_timing`, `clock_insertion`,
-  `top_scan_wiring`).
+  `bht_top_20_route`, flow of commit `917a3f8`). Its ECO stage repairs on the extracted
+  route and estimates the nets that it changes from placement: a first pass (run
+  `bht_top_21_eco`, commit `d92725b`, at the kit's wire RC), a second pass on the first
+  pass's own route (run `bht_top_22_eco`, commit `0b02bcd`, at 1.2 times that RC) and a
+  hold session at FF alone. Its final database reads setup -72.3 ps at SS (TNS -4.7 ns; -218.4 ps on run
+  20's final), hold met in every mode, and 1,322 router violations left. The worst path
+  runs through a 330 um net whose repeaters the second pass's repair removed; the
+  stage's repair now removes no buffer (commit `ce15be9`, not yet run). The next paths
+  lie behind up to 134 ps of clock skew, which the ECO stage does not touch.
+- The top's sign-off run on that final database (run `bht_top_22_signoff`) ends SIGNOFF
+  OPEN: 23 checks pass, and routing, drc, lvs, slack, clocks and electrical fail, each
+  under its `bht_top:` row in `signoff/pending`; its figures are in `runs/signoff.csv`.
+  Scan shift and BIST through the TAP pass on the flow's final netlists of both levels;
+  flat timing, clock insertion and skew, and scan wiring miss (rows `flat_timing`,
+  `clock_insertion`, `top_scan_wiring`).
 - Every item that is not met stands in `signoff/pending` and in the table below.
 
 The ECO stages of both levels are flow stages (`flow/bht_slice/eco.tcl`, and
 `flow/bht_top/eco.tcl` with `flow/bht_top/eco_route.tcl`), run by `make slice-final` and
-`make top-route`. No ECO script, patch or metal change exists outside them, so none is
-kept outside the build.
+`make top-route`. No ECO patch or metal change exists outside them. The commands of run
+`bht_top_22_eco`, which ran the top's stage from its second pass on the first pass's
+database and then the final stage, are kept in `runs/scripts/bht_top_22_eco.sh`,
+outside the build and CI; they run at commit `0b02bcd`.
 
 The RTL is frozen at the content of commit `08182fa`, declared at commit `64f55bb` once
 coverage had joined CI (see the plan, section "RTL freeze"). An RTL change needs a reason
@@ -91,20 +91,20 @@ clock tree, with ideal clocks, at SS with 5% OCV and the specification's uncerta
 | core clock, slice, routed | 1.111 ns at every corner | setup +12.8 ps, hold +6.1 ps, every mode | `bht_slice_16_signoff`, `fb031ab` |
 | core clock, top, placed | -56 ps (5%) at placement | -3.4 ps setup at placement; after the tree -3.3 ps setup, +1.8 ps hold at FF alone on every endpoint | `bht_top_20_route`, `917a3f8` |
 | clock slew at the slice's registers | at most 60 ps at TT | 52.784 ps (60.608 ps on 3 pins with clones of 10 registers, run `bht_slice_15_signoff`) | `bht_slice_16_signoff`, `fb031ab` |
-| clock slew at the top's registers | at most 60 ps at TT | routed, extracted, after the ECO stage: 64.4 ps on 20 of 13,313 register clock pins (`u_ingress.g_port[1].g_slot[9].request[42]_reg`) | `bht_top_20_signoff` on the final of `bht_top_20_route`, `2859f16` |
-| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | flat through both levels on the final database after the ECO stage, extracted: `clk` 655.3 ps at SS (516.6 ps at TT, 442.5 ps at FF), skew 136.4 ps at SS, 107.2 ps at TT, 97.4 ps at FF; `axi_clk` 480.4 ps at TT | `make clock-insertion` on the final of `bht_top_20_route`, `2859f16` |
-| SLVT share | at most 32% per level | slice 0.9%, top 5.7% (2,947 of 52,085 cells) on its final database | `scripts/slvt_share.tcl` on `bht_slice_16_signoff`; `make slvt-share-top` on the final of `bht_top_20_route` |
+| clock slew at the top's registers | at most 60 ps at TT | routed, extracted, final database after the ECO stage: 65.1 ps on 24 of 13,313 register clock pins (`u_ingress.g_port[1].g_slot[9].request[42]_reg`), behind ingress clock gates (ICGx2) driving 10 registers each | `bht_top_22_signoff` on the final of `bht_top_22_eco`, `0b02bcd` |
+| clock insertion and skew | at most 600 ps (710 for `axi_clk`), skew 100 ps | flat through both levels on the final database after the ECO stage, extracted: `clk` 650.0 ps at SS (512.2 ps at TT, 439.1 ps at FF), skew 137.5 ps at SS, 108.6 ps at TT, 99.0 ps at FF; `axi_clk` 617.0 ps at SS | `make clock-insertion` on the final of `bht_top_22_eco`, `0b02bcd` |
+| SLVT share | at most 32% per level | slice 0.9%, top 6.3% (3,289 of 52,316 cells) on its final database | `scripts/slvt_share.tcl` on `bht_slice_16_signoff`; `make slvt-share-top` on the final of `bht_top_22_eco` |
 | partition utilization | 53% | floorplan sized for 53%, 48.7% of the core at placement | `make check-floorplan` on `bht_slice_16_signoff` |
 | top channels | at most 12 um | 12.0 um spine and edges, 9.95 to 10.10 um elsewhere | `bht_top_4_place`; the same floorplan since |
 | static IR drop, slice | 0.4% at the analysed load | 0.29% (VDD) and 0.30% (VSS) | `bht_slice_16_signoff`, `fb031ab` |
-| static IR drop, top | 2.0% at the analysed load | 1.35% (VDD) and 1.31% (VSS) on the final database after the ECO stage; own check at 1.25 times the heavier load 1.99% and 2.03% against 2.5% | `bht_top_20_signoff` (ir check); `make ir-scaled` with its power, `2859f16` |
-| scan chains | eight per level, within 1% | slice 602 to 603 flops, all shift (runs `bht_slice_16_signoff` and `bht_slice_17_signoff`); top 6,469 flops a chain with the slice's chains, all eight shift zeros, ones and random patterns on the flow's final netlists of both levels | `scripts/scan_shift_sim.py`; `make scan-shift-top` on the final of `bht_top_20_route`, `2859f16` |
-| scan wiring | at most 4% of routed signal wiring | slice 9.04% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.95% (68,199 of 981,056 um) | `make check-slice-final` on `bht_slice_16_signoff`; `make scan-wiring-top` on the final of `bht_top_20_route` |
-| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM (00400000), on the flow's final netlists of both levels | `make bist-final` on the final of `bht_top_20_route`, `2859f16`, with `bht_slice_17_signoff` |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, on a new machine from an empty build (run `bht_slice_17_signoff`); top SIGNOFF FAIL on its final database after the ECO stage: 22 checks pass, routing, lvs, drc (73 markers in 236 of 1,176 windows), slack, clocks and electrical open, record failed (each in `signoff/pending`) | `bht_slice_17_signoff`, `45c15ef`; `bht_top_20_signoff` on the final of `bht_top_20_route`, `2859f16` |
+| static IR drop, top | 2.0% at the analysed load | 1.40% (VDD) and 1.31% (VSS) on the final database after the ECO stage; own check at 1.25 times the heavier load 2.00% and 2.03% against 2.5% | `bht_top_22_signoff` (ir check); `make ir-scaled` with its power, on the final of `bht_top_22_eco`, `0b02bcd` |
+| scan chains | eight per level, within 1% | slice 602 to 603 flops, all shift (runs `bht_slice_16_signoff` and `bht_slice_17_signoff`); top 6,469 flops a chain with the slice's chains, all eight shift zeros, ones and random patterns on the flow's final netlists of both levels | `scripts/scan_shift_sim.py`; `make scan-shift-top` on the final of `bht_top_22_eco`, `0b02bcd` |
+| scan wiring | at most 4% of routed signal wiring | slice 9.04% (the chains and the scan enable need at least about 5.0% by spanning-tree bounds); top 6.98% (68,757 of 984,609 um) | `make check-slice-final` on `bht_slice_16_signoff`; `make scan-wiring-top` on the final of `bht_top_22_eco` |
+| BIST through the TAP on final netlists | March C- passes, a fault is flagged | passes in 3,687 cycles and flags only the faulty SRAM (00400000), on the flow's final netlists of both levels | `make bist-final` on the final of `bht_top_22_eco`, `0b02bcd`, with `bht_slice_17_signoff` |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, on a new machine from an empty build (run `bht_slice_17_signoff`); top SIGNOFF OPEN on its final database after the ECO stage: 23 checks pass, routing, drc (71 markers in 236 of 1,176 windows), lvs, slack, clocks and electrical fail under their rows in `signoff/pending`; figures recorded | `bht_slice_17_signoff`, `45c15ef`; `bht_top_22_signoff` on the final of `bht_top_22_eco`, `0b02bcd` |
 | top global route | no overflow | 317 after the stage's first route (1,051 in run `bht_top_19_grt`), 27 of it in the spine where column 2's channel meets it (869 there in run 19); its repair runs in the router's incremental mode, which counts no overflow but warns that congestion remains; setup on global-route parasitics -7.2 ps at SS (TNS -20.2 ps), above the floor of -30 ps for a detailed route; hold +2.1 ps at FF alone on every endpoint (+2.0 ps in the two-corner session, which leaves the captures on `axi_clk` out, as run 19's +2.0 ps did) | `bht_top_20_route`, `917a3f8` |
-| top detailed route | no violation | 2,585 router violations after four iterations (51,756, 12,455, 11,750, 2,585), 986 of them in the spine at x = 360 to 440 um and 322 at its west end; after the ECO stage and its hold session at FF alone, 1,373; with the ECO stage of `d92725b` on the same route, 802 after the main session's sixth iteration | `bht_top_20_route`, `917a3f8` (route), `2859f16` (ECO stage); `bht_top_21_eco`, `d92725b` |
-| core clock, top, routed | 1.111 ns at every corner | final database after the ECO stage, by the sign-off slack check: setup -218.4 ps at SS (199 endpoints, TNS -11.72 ns; `chosen_slot[15]` to `req_data[551]`, nets that the repair changed on wire-load estimates), +17.1 ps at TT, +142.1 ps at FF; hold +1.9 ps at FF, +6.0 ps at TT, +8.4 ps at SS in every mode. Flat through both levels: setup -219.2 ps at SS, shift hold -2.6 ps at SS and -1.4 ps at FF. The ECO stage of `d92725b`, repairing on placement estimates of changed nets, reached -14.2 ps at SS by its own count and -96.9 ps extracted after its route (main session, no final yet). On the detailed route before the ECO stage, extracted: setup -92.9 ps at SS, hold -12.3 ps at FF | `bht_top_20_signoff` and `make flat-timing` on the final of `bht_top_20_route`, `2859f16`; `bht_top_21_eco`, `d92725b` |
+| top detailed route | no violation | 2,585 router violations after four iterations (51,756, 12,455, 11,750, 2,585), 986 of them in the spine at x = 360 to 440 um and 322 at its west end; after the ECO stage's first pass 802, after its second 1,080, and after its FF session 1,322; sign-off counts 1,201 rule violations and 430 shorts on the final | `bht_top_20_route`, `917a3f8` (route); `bht_top_21_eco`, `d92725b`, and `bht_top_22_eco`, `0b02bcd` (ECO stage); `bht_top_22_signoff` |
+| core clock, top, routed | 1.111 ns at every corner | final database after the ECO stage, by the sign-off slack check: setup -72.3 ps at SS (174 endpoints, TNS -4.74 ns; `u_slice_7/gnt_valid` to `u_rsp_egress.write_pointer[47]_reg` through a 330 um net whose repeaters the second pass removed), +107.5 ps at TT, +207.2 ps at FF; hold +1.3 ps at FF, +5.3 ps at TT, +7.5 ps at SS in every mode. Flat through both levels: setup -174.5 ps at SS (into slice 0), shift hold -0.1 ps at SS and -1.5 ps at FF. After the first pass -96.9 ps at SS, extracted; on the detailed route before the ECO stage -92.9 ps; on run `bht_top_20_route`'s final, with the stage of `2859f16`, -218.4 ps | `bht_top_22_signoff` and `make flat-timing` on the final of `bht_top_22_eco`, `0b02bcd`; `bht_top_21_eco`, `d92725b`; `bht_top_20_signoff` |
 
 ## Building
 
